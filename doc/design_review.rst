@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was
+written, by readers who had no part in it. Each finding below was worked as a
+concrete case by hand. All were accepted, and the plan and the specification
+were changed as the fix column says. The last column names the test or run
+that covers the finding. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset reaches the channelizer side only after two or three
+       ``clk_chan`` edges, so beats are accepted while the read side is in
+       reset. If each reset cleared only its own pointer, an empty FIFO with
+       both pointers at 13 shows 13 stale entries after a core reset. With
+       ``clk_chan`` stopped a core reset is never seen.
+     - high
+     - A core reset clears both FIFO sides and ``s_axis_tready``
+       asynchronously, released through a synchronizer on each clock.
+     - ``reset_core``, ``reset_both`` (minimum length, stepped phases,
+       ``clk_chan`` stopped, first-cycle access)
+   * - R2
+     - A floor on the covariance diagonal does not keep the Cholesky pivots
+       positive. One strong interferer on both antennas gives diagonals of
+       5e5 but pivots near 2, which truncation turns negative.
+     - high
+     - Each pivot is floored inside the factorization at the larger of a
+       fixed floor and the trace times 2^-8, after normalization. The
+       reciprocal and the whitened width are sized for it, and whitened
+       values saturate.
+     - ``pivot`` (noiseless interferer, identical antennas, saturated
+       constant, all zeros), model tests
+   * - R3
+     - An exception for an idle trellis in the admission rule lets a third
+       burst queue. Three bursts back to back from idle leave the last soft
+       value of burst 2 at 2,218 cycles after its last sample.
+     - high
+     - No exception. A count of admitted bursts not yet at mid-trellis
+       admits a new one at one or less. The traceback budget is 200 cycles.
+     - ``workload``, ``latency`` (trains of three, pauses, saturation;
+       ``latency_cycles``)
+   * - R4
+     - The arm's inner macro row walled off the estimator and traceback
+       rooms behind a 49.5 um gap with about 150 tracks for about 200 nets,
+       and two macros reached into the notch.
+     - high
+     - Decision bank 1 moved under the arm's east end, burst buffer 1 faces
+       burst buffer 0, 40 um gaps and halos, positions derived from the
+       synthesized area.
+     - floorplan check in CI, global-route overflow of the rooms
+   * - R5
+     - Per-burst results had no bank. In saturation the SNR of one burst is
+       overwritten by the next one's before its header leaves.
+     - high
+     - Estimator results are copied into the prewhitener at hand-over.
+       Taps, SNR and descriptor ride in spare words of the whitened bank,
+       then of the decision bank.
+     - ``channels`` (a different channel and SNR per burst, every header
+       and soft value checked)
+   * - R6
+     - ``STATES_PER_CYCLE`` = 2 misses the latency bound (2,200 cycles with
+       nothing waiting) and the 96-carrier rate.
+     - high if taken
+     - 4 is delivered. 2 is synthesized once to count cells.
+     - first synthesis record, ``burst_pair_cycles`` in ``workload``
+   * - R7
+     - Tables registered per add-compare-select unit need 4,608 flops, and
+       the trellis region was too small for them.
+     - medium
+     - One table copy, halved by sign symmetry, buffered to the branch-metric
+       units. Residuals saturate before squaring. The trellis region is the
+       foot and the strip west of it.
+     - area of ``jdm_trellis`` in the first synthesis, region utilization
+       after placement
+   * - R8
+     - A registered ``m_axis_tready`` loses and repeats beats when it falls
+       for many cycles.
+     - medium
+     - ``m_axis_tready`` loads a two-entry skid buffer at the output in the
+       same cycle.
+     - ``stalls`` (1 to 500 cycles, on header and last beats)
+   * - R9
+     - A burst that names a pair never loaded is demodulated from
+       uninitialised words. A short configuration packet leaves a mixed
+       table, a long one writes the next pair, and a beat with both TUSER
+       bits has no rule.
+     - medium
+     - Loaded flag per pair, writes bounded to the pair, error packets with
+       codes 3 and 4.
+     - ``config``
+   * - R10
+     - Feeding the drop analysis along the whole TopMetal1 straps hides the
+       real feed, which is only where the chip's TopMetal2 straps cross.
+     - medium
+     - Feed points only at the assumed crossings, their pitch stated in the
+       integration notes. The 3% stays the block's own, since the chip's
+       drop to the feed points is the chip's budget.
+     - ir check with those sources
+   * - R11
+     - Soft-value pins spread over both inner edges land over a macro edge or
+       in 9 um slots.
+     - medium
+     - Pins on the notch's vertical edge and on the first 250 um of its
+       horizontal edge from the inner corner, never over a macro.
+     - floorplan check in CI, pin access in the first detailed route
+   * - S1
+     - A channelizer reset that clears core-side FIFO flops asynchronously
+       changes the empty flag and read data inside the setup window of the
+       parser, which resets on the core reset only. The parser can then lose
+       the promised error packet or hang.
+     - high
+     - A channelizer reset alone clears no core flop and keeps both
+       pointers. The core learns of it through a toggle handshake.
+     - ``reset_chan`` (every phase of a transfer)
+   * - S2
+     - A burst start waiting in the FIFO for admission is lost when a
+       channelizer reset clears both FIFO sides, so its packet never appears
+       and the decoder's count slips by one.
+     - high
+     - The core drains every accepted beat before it acknowledges the
+       reset, then closes the open burst with code 2.
+     - ``reset_chan`` (start waiting behind admission, fill levels 0 to 8)
+   * - S3
+     - The training symbols needed for the covariance and the trellis's
+       known states had no source. A table loaded with sequences 2 and 5
+       into pair 3 is used with sequence 3.
+     - medium
+     - Each user's 26 training bits sit in the spare half of the pair's last
+       table word and travel with the burst.
+     - ``config`` (swapped sequences in pair 3), model tests
+   * - S4
+     - With ``clk_core`` not yet running at power-up, the channelizer side
+       leaves reset and accepts up to eight beats while the core is still in
+       reset.
+     - high
+     - ``s_axis_tready`` rises only after the core acknowledges the reset,
+       which needs ``clk_core`` running and the core out of reset.
+     - ``reset_both`` (``clk_core`` stopped at power-up)
+
+The first review also checked, and found to hold, the throughput of about 780
+cycles per burst pair against 841, the ingest at 423 cycles, the memory read
+path with the clock advance, hold padding on memory inputs, the port budgets,
+and the hold fix on memory pins in the ECO. The two-cycle trellis loop was
+estimated at 11.3 to 12.0 ns of logic against about 11.7 ns, so it could be
+shown neither to pass nor to fail. It was synthesized first.

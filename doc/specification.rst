@@ -1,0 +1,473 @@
+Fruitane-JDM specification
+==========================
+
+Fruitane-JDM is the VAMOS uplink joint demodulator of the base-station
+receiver. Each received burst holds two co-channel users, A and B, with
+different training sequences, seen on two antennas. We estimate both users'
+channels together, whiten the residual interference over the four real
+dimensions (I and Q of each antenna), run one 16-state trellis over both
+users' symbols and send soft values to the channel decoder. One burst holds
+both users, so a received burst is called a burst pair below.
+
+The block runs at 140 MHz (``clk_core``) in IHP SG13G2 and serves 96 carriers
+per timeslot. It takes derotated samples, one per symbol, from the
+channelizer on its own 52 MHz clock (``clk_chan``). The ports, packets,
+resets and register-level behaviour are in the interface document
+(``doc/interface.rst``). This document gives the arithmetic, which the
+reference model in ``model/`` follows bit for bit, and the internal
+structure.
+
+Rates and budgets
+-----------------
+
+A timeslot lasts 15/26 ms, which is 80,769 cycles of ``clk_core``. Serving 96
+carriers means one burst pair every 841 cycles, so every stage must finish a
+burst pair in 841 cycles or less. The trellis sets the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work per burst pair
+     - Budget (core cycles)
+   * - Ingest
+     - 1 descriptor beat and 156 sample beats at up to 52 MHz
+     - 423, paced by the channelizer
+   * - Estimator
+     - 880 multiply-accumulates for the taps, then the covariance over 22 rows
+     - 220
+   * - Prewhitener
+     - Cholesky and inverse, then 10 taps and 156 samples through the
+       whitening matrix, taps first
+     - 280
+   * - Trellis
+     - 2 half-bursts of 63 steps at 6 cycles a step, plus table set-up
+     - 800
+   * - Traceback
+     - from the trellis's last step to the last soft value out
+     - 200
+
+The last soft value of a burst must leave within 2,000 core cycles of the
+burst's last accepted sample, with ``m_axis_tready`` held high. The ingest
+admits the first beat of a burst only when a burst buffer is free and at most
+one earlier burst has not yet passed the middle of its trellis run. In RTL
+this is a count of admitted bursts that have not reached mid-trellis, and a
+new burst is admitted while the count is one or less. There is no exception
+for an idle trellis, because that lets a third burst queue behind two others.
+
+Burst structure and symbols
+---------------------------
+
+A burst pair is 156 samples, ``r[0]`` to ``r[155]``. Sample ``n`` belongs to
+symbol period ``n`` of the normal burst as defined in 3GPP TS 45.002,
+"Multiplexing and multiple access on the radio path", section 5.2.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbols
+     - Content
+   * - 0 to 2
+     - tail
+   * - 3 to 60
+     - data, 57 bits and a stealing flag
+   * - 61 to 86
+     - training sequence, ``t[0]`` to ``t[25]``
+   * - 87 to 144
+     - data, a stealing flag and 57 bits
+   * - 145 to 147
+     - tail
+
+A bit ``d`` is sent as the symbol ``1 - 2d``, so bit 0 is +1. Symbols before
+0 and after 147 are taken as +1, like the tail. Each user has its own training
+sequence, ``tA`` and ``tB``. A sample is a vector of four signed 12-bit
+values, dimension 0 to 3 being antenna 0 I, antenna 0 Q, antenna 1 I and
+antenna 1 Q. The channel model behind the receiver is
+
+.. code-block:: none
+
+   r[n] = sum over k = 0..4 of ( hA[k] * a[n-k] + hB[k] * b[n-k] ) + noise
+
+with ``a`` and ``b`` the users' symbols and each tap a four-vector.
+
+Pseudo-inverse tables
+---------------------
+
+The training rows are the 22 samples ``n = 65`` to ``86``, whose five symbols
+of each user all lie in the training sequence. With ``X`` the 22 x 10 matrix
+of those symbols (row ``j`` holds ``a[65+j-k]`` for ``k = 0..4``, then
+``b[65+j-k]``), the least-squares taps are ``P r`` with ``P = (X^T X)^-1 X^T``.
+Software computes ``P`` for each training pair and loads it by a
+configuration packet. Coefficient ``P[k][j]`` of user A is row ``k`` of ``P``
+and of user B row ``5+k``. Each is a signed 16-bit value with 14 fractional
+bits (``round(P * 2^14)``).
+
+Each user's 110 coefficients are numbered ``c = 22k + j`` and packed four to a
+64-bit word, coefficient ``4w + i`` in bits ``[16i+15:16i]`` of word ``w``. The
+last word, 27, holds coefficients 108 and 109 in its low 32 bits and the
+user's 26 training bits in bits ``[57:32]``, training bit ``t[i]`` in bit
+``32 + i``. Bits ``[63:58]`` are written as zero and never read. Pair ``p``
+occupies words ``28p`` to ``28p + 27``, user A in ``u_pinv0`` and user B in
+``u_pinv1``. The training bits travel with each burst from the estimator on,
+so any two sequences can be loaded into any pair.
+
+Estimator
+---------
+
+The estimator reads the 22 training rows from the burst buffer and both
+users' coefficients together, one coefficient of each user per cycle, for 110
+cycles. All arithmetic is exact two's complement unless a rounding or
+saturation is stated. ``sat_N(x)`` clamps ``x`` to the signed ``N``-bit range,
+and ``>>`` is an arithmetic shift right, which rounds toward minus infinity.
+
+.. code-block:: none
+
+   acc_u[k][d] = sum over j = 0..21 of P_u[k][j] * r[65+j][d]
+   h_u[k][d]   = sat_16((acc_u[k][d] + 2^11) >> 12)
+
+The taps ``h`` are in quarter-sample units (two fractional bits). The
+residual of each training row, in the same units, and its covariance are
+
+.. code-block:: none
+
+   e[j][d]  = sat_16(4 * r[65+j][d] - sum over k of (sA(65+j-k) * hA[k][d] + sB(65+j-k) * hB[k][d]))
+   C[d][d'] = (sum over j = 0..21 of e[j][d] * e[j][d']) >> 4
+
+with ``sA(n)`` the symbol of ``tA[n - 61]``. ``C`` has ten distinct terms,
+which always fit in 32 signed bits. They are numbered in the order c00, c10,
+c11, c20, c21, c22, c30, c31, c32, c33.
+
+Prewhitener
+-----------
+
+The prewhitener factors ``C`` and whitens the taps and the samples with the
+inverse of the Cholesky factor. Fixed-point precision is kept by normalizing
+``C`` by an even power of two first.
+
+Normalization. With ``T = c00 + c11 + c22 + c33`` and ``bitlen(x)`` the number
+of bits of ``x`` (0 for 0):
+
+.. code-block:: none
+
+   s       = max(-4, floor((bitlen(T) - 21) / 2))
+   Cn[i][j] = sat_24(C[i][j] >> 2s)      for s >= 0
+   Cn[i][j] = sat_24(C[i][j] << -2s)     for s < 0
+   Tn      = Cn00 + Cn11 + Cn22 + Cn33
+   F       = max(Tn >> 8, 4096)
+
+``F`` is the pivot floor. It is the larger of a fixed floor and the trace
+times 2^-8, applied inside the factorization. A floor on the diagonal of the
+input alone is not enough, because a strong interferer on both antennas makes
+the matrix nearly singular while its diagonal stays large.
+
+Factorization, for ``k = 0..3`` in order. ``l`` has four fractional bits,
+``g`` is the reciprocal of the diagonal, and ``isqrt`` is the integer square
+root (the largest integer whose square is at most the argument).
+
+.. code-block:: none
+
+   P_k     = max((Cn[k][k] << 8) - sum over m < k of l[k][m]^2,  F << 8)
+   d_k     = isqrt(P_k)
+   g_k     = floor(2^30 / d_k)
+   for i = k+1..3:
+     N       = (Cn[i][k] << 8) - sum over m < k of l[i][m] * l[k][m]
+     l[i][k] = sat_20((N * g_k) >> 30)
+
+``P_k`` lies in ``[2^20, 2^30)``, so ``d_k`` is 10 to 15 bits and ``g_k`` 16 to
+21 bits.
+
+Whitening matrix ``W``, the inverse of the factor, with 22 fractional bits and
+saturated to 18 signed bits:
+
+.. code-block:: none
+
+   W[i][i] = g_i >> 4
+   W[i][j] = sat_18((-(sum over k = j..i-1 of l[i][k] * W[k][j]) * g_i) >> 30)    for j < i
+
+computed row by row, ``i = 1..3`` and ``j = 0..i-1`` in increasing order, each
+entry from entries already computed.
+
+Whitening of a vector ``x`` (a sample times 4, or a tap), giving 12-bit signed
+values with four fractional bits, in which the whitened noise has roughly unit
+variance:
+
+.. code-block:: none
+
+   sh   = 18 + s
+   y_i  = sum over j <= i of W[i][j] * x_j
+   w_i  = sat_12((y_i + 2^(sh-1)) >> sh)
+
+Whitened taps ``wA[k]`` and ``wB[k]`` come first, then samples 0 to 155. The
+signal-to-noise figure of each user is the whitened tap energy in units of
+1/16:
+
+.. code-block:: none
+
+   snr_u = min(65535, (sum over k, d of w_u[k][d]^2) >> 4)
+
+A burst with a non-zero error code is not whitened. Its SNR words are zero.
+
+Trellis
+-------
+
+The trellis state after step ``n`` holds each user's last two symbols. State
+index bit 3 is the bit of ``a[n]``, bit 2 of ``a[n-1]``, bit 1 of ``b[n]`` and
+bit 0 of ``b[n-1]`` (bit 1 means symbol -1). The 16 states fall into four
+groups by bits 2 and 0, and the four states of a group share the same four
+predecessors: state ``s`` has predecessors ``{s[2], x, s[0], y}`` for ``x`` and
+``y`` in {0, 1}, candidate ``c = 2x + y``.
+
+Each state also keeps a survivor tail, the bits of ``a[n-2], a[n-3]`` and of
+``b[n-2], b[n-3]`` on its survivor path. Symbols 3 and 4 of the channel are
+cancelled per survivor from that tail (decision feedback), symbols 0 to 2 are
+tested by the branch.
+
+Tables, set once per burst from the whitened taps, with ``sg(bit)`` the
+symbol of a bit:
+
+.. code-block:: none
+
+   TA(a0, a1, a2) = sg(a0) wA[0] + sg(a1) wA[1] + sg(a2) wA[2]      (14 bits per dimension)
+   FA(a3, a4)     = sg(a3) wA[3] + sg(a4) wA[4]                     (13 bits per dimension)
+
+and ``TB``, ``FB`` alike for user B. Sign symmetry halves them in hardware,
+which changes no result.
+
+Branch from predecessor ``p`` with candidate ``c = 2x + y`` into state ``s`` at
+step ``n``, with ``p``'s tail ``(a3, a4)`` and ``(b3, b4)`` from step ``n-1``:
+
+.. code-block:: none
+
+   e_d  = w[n][d] - TA(s[3], s[2], x)[d] - TB(s[1], s[0], y)[d] - FA(a3, a4)[d] - FB(b3, b4)[d]
+   e_d  = min(511, max(-511, e_d))
+   bm   = (e_0^2 + e_1^2 + e_2^2 + e_3^2) >> 4
+   cand = (pm[p] + bm) mod 2^20
+
+Path metrics are 20 bits and wrap. A candidate ``u`` is smaller than ``v`` when
+``(u - v) mod 2^20 >= 2^19``. Each state takes the smallest of its four
+candidates and keeps the lowest ``c`` on a tie. The path metrics never spread
+by more than 2^18, so this order is exact and no normalization is needed. The
+state's new tail is ``(x, a3)`` and ``(y, b3)``, and its decision is ``c``.
+
+Each half-burst starts in a known state with path metric 0. Every other state
+starts at 2^17, and every state starts with the known state's tail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Steps ``n``
+     - Start state and tail
+     - End state
+   * - Left
+     - 3 to 65
+     - symbols 2, 1, tail 0, -1 (all +1)
+     - ``{tA[4], tA[3], tB[4], tB[3]}``
+   * - Right
+     - 85 to 147
+     - ``{tA[23], tA[22], tB[23], tB[22]}``, tail ``tA[21], tA[20]`` and ``tB[21], tB[20]``
+     - symbols 147, 146 (all +1)
+
+Step ``n`` uses the whitened sample ``w[n]``. Its step index is ``n - 3`` in
+the left half and ``n - 22`` in the right half (0 to 125).
+
+Reliability. After all 16 states of step ``n`` are updated, user A's
+reliability of ``a[n-1]`` is the path-metric gap between the best state with
+bit 2 set and the best with it clear, taken one step late so that the next
+symbol's branch has been seen:
+
+.. code-block:: none
+
+   m0, m1 = the smallest path metrics of the states with bit 2 = 0 and bit 2 = 1
+   gap    = (m1 - m0) mod 2^20, read as a signed 20-bit value
+   magA   = min(127, |gap| >> 4)
+
+User B uses bit 0 in the same way.
+
+Decision bank
+-------------
+
+Each burst pair has its own decision bank, ``u_decision0`` or
+``u_decision1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0 to 125
+     - decisions of step index 0 to 125, ``c`` of state ``s`` in bits ``[2s+1:2s]``
+   * - 126
+     - header word 0, ``{code[7:0], tag[23:0]}``
+   * - 127
+     - header word 1, ``{snrB[15:0], snrA[15:0]}``
+   * - 128 to 253
+     - reliability of step index 0 to 125, ``magA`` in ``[7:0]`` and ``magB`` in ``[15:8]``, zero above
+   * - 254
+     - ``{24'b0, right start state[3:0], left end state[3:0]}``
+   * - 255
+     - not used
+
+Traceback and soft values
+-------------------------
+
+The traceback walks each half from its known end state to its first step. At
+step ``n`` the state gives ``a[n]`` (bit 3) and ``b[n]`` (bit 1), and the
+decision ``c`` of that state gives the previous state ``{s[2], c[1], s[0],
+c[0]}``. The data symbols are ``D = 3..60`` followed by ``87..144``, 116 in
+all. The soft value of ``a[n]`` carries its decision as the sign and the
+reliability of step ``n+1`` as the magnitude:
+
+.. code-block:: none
+
+   softA(n) = +magA(n+1)  if a[n] is +1,  -magA(n+1)  if a[n] is -1     (8-bit two's complement)
+
+An output packet is two header beats, then 58 data beats. Data beat ``k``
+holds the symbols ``D[2k]`` and ``D[2k+1]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - ``[7:0]``
+     - ``softA(D[2k])``
+   * - ``[15:8]``
+     - ``softB(D[2k])``
+   * - ``[23:16]``
+     - ``softA(D[2k+1])``
+   * - ``[31:24]``
+     - ``softB(D[2k+1])``
+
+The left half fills beats 0 to 28 and the right half beats 29 to 57. The
+traceback of the left half may run while the trellis works on the right half,
+because the trellis writes the decision bank in only two of every six cycles.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingest
+     - ``jdm_ingest``
+     - AXI4-Stream slave on ``clk_chan``, 8-entry asynchronous FIFO
+       (``jdm_async_fifo``), packet parser, burst-buffer and table writes,
+       loaded flags, admission count, reset handshake
+   * - Estimator
+     - ``jdm_estimator``
+     - taps and residual covariance from the training rows
+   * - Prewhitener
+     - ``jdm_prewhitener``
+     - normalization, pivot-floored Cholesky, whitening matrix, whitening of
+       taps and samples, SNR
+   * - Trellis
+     - ``jdm_trellis``
+     - tables, ``STATES_PER_CYCLE`` add-compare-select units (2 or 4, 4 as
+       delivered), decisions and reliabilities
+   * - Traceback
+     - ``jdm_traceback``
+     - traceback of both halves, soft values, header, output stream
+   * - Top
+     - ``fruitane_jdm``
+     - reset synchronizers, clock gates, the eight memories and their port
+       multiplexers, output skid buffer (``jdm_output_buffer``)
+
+Wrappers hide every cell that is not plain logic. ``jdm_sram_256x48``,
+``jdm_sram_256x64`` and ``jdm_sram_256x32`` hold the kit's single-port macros
+(``RM_IHPSG13_1P_256x48_c2_bm_bist`` and its 64- and 32-bit siblings),
+``jdm_clock_gate`` holds ``sg13g2_slgcp_1``, ``jdm_sync`` is a two-stage
+synchronizer with an asynchronous clear, and ``jdm_reset_sync`` is a reset
+synchronizer with the ``test_mode`` bypass.
+
+Memory wrapper. A request (``enable``, ``write_enable``, ``address``,
+``write_data``) driven during cycle ``t`` is taken by the macro at the end of
+cycle ``t``. Read data is registered at the macro's pins at the end of cycle
+``t+1`` and can be used in cycle ``t+2``. ``read_data`` holds until the next
+read. Byte masks are tied to all ones, the BIST inputs are tied off,
+``A_DLY`` is tied high and the memory enable is held low while ``scan_en`` is
+high. Each macro is clocked about 0.5 ns ahead of the registers around it,
+which the clock tree sets.
+
+Memory ports. Every unit drives its own request to the bank it owns, with the
+bank index. The top passes to each macro the one request that names it. A
+unit only requests a bank that it owns, so no two requests meet, except on the
+decision bank during the right half, where the trellis's write wins and
+``ds_read_grant`` tells the traceback whether its read was taken.
+
+Clock gates. The estimator, prewhitener, trellis and traceback each run on a
+gated clock whose enable is the unit's ``busy`` output or its start request.
+A unit with ``busy`` low holds all its registers until the next start.
+Synthesis adds gates for large register groups with a load enable. Every
+gate's test enable is ``scan_en``.
+
+Hand-overs
+----------
+
+Every hand-over is a valid and ready pair. The sender holds its data from
+valid until the cycle in which ready is also high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Data
+   * - Ingest to estimator
+     - ``burst_valid``, ``burst_ready``
+     - ``burst_bank``, ``burst_tag[23:0]``, ``burst_pair[2:0]``,
+       ``burst_code[7:0]``, sent when the packet has ended or been closed
+   * - Estimator to prewhitener
+     - ``est_valid``, ``est_ready``
+     - ``est_bank``, tag, pair, code, ``est_train_a[25:0]``,
+       ``est_train_b[25:0]``, ``est_taps[639:0]`` (tap ``5u+k``, dimension
+       ``d`` in bits ``[64(5u+k)+16d +: 16]``), ``est_cov[319:0]`` (term
+       ``m`` in bits ``[32m +: 32]``)
+   * - Prewhitener to trellis
+     - ``white_valid``, ``white_ready``
+     - ``white_bank``, all else in the whitened bank
+   * - Prewhitener to ingest
+     - ``bb_release`` pulse
+     - ``bb_release_bank``
+   * - Trellis to traceback
+     - ``ds_left_done[1:0]``, ``ds_all_done[1:0]`` levels
+     - per decision bank, set by the trellis, cleared by ``ds_release``
+   * - Traceback to trellis
+     - ``ds_release`` pulse
+     - ``ds_release_bank``
+   * - Trellis to ingest
+     - ``mid_pulse``
+     - one pulse per burst, after the left half or at once for a burst with
+       an error code
+
+The prewhitener copies the estimator's results into its own input registers
+at the hand-over, so the estimator can start the next burst at once. A burst
+with a non-zero code passes every stage without its datapath work.
+
+Whitened bank
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0 to 155
+     - whitened samples, dimension ``d`` in bits ``[12d+11:12d]``
+   * - 160 to 164
+     - user A's whitened taps 0 to 4
+   * - 165 to 169
+     - user B's whitened taps 0 to 4
+   * - 170
+     - ``{16'b0, snrB, snrA}``
+   * - 171
+     - ``{13'b0, pair[2:0], code[7:0], tag[23:0]}``
+   * - 172
+     - user A's training bits in ``[25:0]``
+   * - 173
+     - user B's training bits in ``[25:0]``
+
+Burst buffers hold sample ``n`` in word ``n`` as it arrives on the port.

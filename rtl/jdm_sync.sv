@@ -1,0 +1,23 @@
+// Two-stage synchronizer with asynchronous clear
+module jdm_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             clear_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      stage1 <= '0;
+      q <= '0;
+    end else begin
+      stage1 <= d;
+      q <= stage1;
+    end
+  end
+
+endmodule
