@@ -145,6 +145,30 @@ that covers the finding. Bench runs are named by their ``+test`` plusarg.
        which needs ``clk_core`` running and the core out of reset.
      - ``reset_both`` (``clk_core`` stopped at power-up)
 
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Found by the reference model before the RTL of the prewhitener. A
+       full-scale user with little noise is whitened with the fixed floor
+       alone, so its whitened taps saturate at 12 bits from about 38 dB. Six
+       bursts at 40 dB lost 64 bits, at 45 dB 485, and noiseless 595.
+     - high
+     - The pivot floor also takes the tap energy times 2^-12, and the
+       normalization counts it. No bits are lost up to the noiseless case,
+       and nothing changes below about 26 dB.
+     - model tests at 45 dB and without noise, ``pivot`` (burst
+       ``0x200004``)
+
 The first review also checked, and found to hold, the throughput of about 780
 cycles per burst pair against 841, the ingest at 423 cycles, the memory read
 path with the clock advance, hold padding on memory inputs, the port budgets,

@@ -144,21 +144,28 @@ The prewhitener factors ``C`` and whitens the taps and the samples with the
 inverse of the Cholesky factor. Fixed-point precision is kept by normalizing
 ``C`` by an even power of two first.
 
-Normalization. With ``T = c00 + c11 + c22 + c33`` and ``bitlen(x)`` the number
-of bits of ``x`` (0 for 0):
+Normalization. With ``T = c00 + c11 + c22 + c33``, the tap energy ``E``
+(the sum of the squares of all 40 tap values) and ``bitlen(x)`` the number of
+bits of ``x`` (0 for 0):
 
 .. code-block:: none
 
-   s       = max(-4, floor((bitlen(T) - 21) / 2))
+   s        = max(-4, floor((bitlen(max(T, E >> 10)) - 21) / 2))
    Cn[i][j] = sat_24(C[i][j] >> 2s)      for s >= 0
    Cn[i][j] = sat_24(C[i][j] << -2s)     for s < 0
-   Tn      = Cn00 + Cn11 + Cn22 + Cn33
-   F       = max(Tn >> 8, 4096)
+   Tn       = Cn00 + Cn11 + Cn22 + Cn33
+   En       = E >> 2s  for s >= 0,  E << -2s  for s < 0
+   F        = max(Tn >> 8, En >> 12, 4096)
 
-``F`` is the pivot floor. It is the larger of a fixed floor and the trace
-times 2^-8, applied inside the factorization. A floor on the diagonal of the
-input alone is not enough, because a strong interferer on both antennas makes
-the matrix nearly singular while its diagonal stays large.
+``F`` is the pivot floor, applied inside the factorization. It is the largest
+of a fixed floor, the trace times 2^-8 and the tap energy times 2^-12. A floor
+on the diagonal of the input alone is not enough, because a strong interferer
+on both antennas makes the matrix nearly singular while its diagonal stays
+large. The tap-energy term caps the whitening gain for a strong user with
+little noise. Without it, the whitened taps of a full-scale user saturate from
+about 38 dB, and the trellis loses most bits (reference model: 64 wrong bits
+in six bursts at 40 dB, about 600 at 45 dB and above, none with the term). The
+term binds only above about 26 dB, where no bit errors are seen.
 
 Factorization, for ``k = 0..3`` in order. ``l`` has four fractional bits,
 ``g`` is the reciprocal of the diagonal, and ``isqrt`` is the integer square

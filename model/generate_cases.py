@@ -217,8 +217,8 @@ def check_pivot_case(burst, result):
         assert all(result["W"][i][i] == 1 << 16 for i in range(jdm.DIMS))
     if expect == "noiseless":
         assert all(floored), "noiseless: pivots not floored"
-        assert max(abs(v) for v in white) >= 2047, "noiseless: samples not saturated"
-        assert max(abs(v) for v in white_taps) >= 2047, "noiseless: taps not saturated"
+        # the tap-energy floor keeps the taps inside the 12-bit range
+        assert max(abs(v) for v in white_taps) < 2047, "noiseless: taps saturated"
 
 
 def swap_bursts(rng):

@@ -340,13 +340,15 @@ def prewhiten(taps, cov, samples):
 
     # normalization
     trace = c[0][0] + c[1][1] + c[2][2] + c[3][3]
-    s = max(-4, (bitlen(trace) - 21) // 2)
+    energy = sum(v * v for tap in taps for v in tap)
+    s = max(-4, (bitlen(max(trace, energy >> 10)) - 21) // 2)
     if s >= 0:
         cn = [[sat(c[i][j] >> (2 * s), 24) for j in range(DIMS)] for i in range(DIMS)]
     else:
         cn = [[sat(c[i][j] << (-2 * s), 24) for j in range(DIMS)] for i in range(DIMS)]
     trace_n = cn[0][0] + cn[1][1] + cn[2][2] + cn[3][3]
-    floor = max(trace_n >> 8, 4096)
+    energy_n = energy >> (2 * s) if s >= 0 else energy << (-2 * s)
+    floor = max(trace_n >> 8, energy_n >> 12, 4096)
 
     # pivot-floored Cholesky
     pivot = [0] * DIMS

@@ -25,10 +25,8 @@ def soft_to_signed(byte):
 
 
 # Decisions at high SNR
-# Without noise the pivot floor sets the whitening gain to 16 per sample LSB,
-# so the noiseless channels are kept below about 150 LSB to stay in range.
 
-@pytest.mark.parametrize("snr_db, full_scale", [(None, 150.0), (30.0, gc.FULL_SCALE)])
+@pytest.mark.parametrize("snr_db, full_scale", [(None, 150.0), (None, gc.FULL_SCALE), (30.0, gc.FULL_SCALE), (45.0, gc.FULL_SCALE)])
 def test_high_snr_decisions(tables, snr_db, full_scale):
     rng = random.Random(2718)
     for index in range(6):
