@@ -1,0 +1,101 @@
+# Procedures shared by the OpenROAD stages
+source flow/views.tcl
+
+proc load_views {} {
+  global tech_lef cell_lef sram_masters corners
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef [macro_view $master lef]
+  }
+  define_corners {*}[dict keys $corners]
+  dict for {corner views} $corners {
+    read_liberty -corner $corner [cell_liberty $corner]
+    foreach master $sram_masters {
+      read_liberty -corner $corner [macro_view $master lib [dict get $views macros]]
+    }
+  }
+}
+
+# The flow times func with scan_en and test_mode free; reports use the real modes
+proc read_constraints {{mode flow}} {
+  set ::test_controls_free [expr {$mode eq "flow"}]
+  set ::SIGNOFF_MODE [expr {$mode eq "flow" ? "func" : $mode}]
+  read_sdc constraints/fruitane_jdm.sdc
+}
+
+proc set_routing_rules {} {
+  global platform_dir min_routing_layer max_routing_layer global_route_adjustment
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+}
+
+proc open_stage {database {mode flow}} {
+  load_views
+  read_db $database
+  read_constraints $mode
+  set_routing_rules
+}
+
+proc std_cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return [expr {$area / double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
+}
+
+# Slack and units of the worst setup endpoints, for the RTL owners: a summary by
+# unit pair, then the endpoints themselves
+proc report_worst_paths {file {count 300}} {
+  set rows {}
+  set pairs [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[regexp {/(RESET_B|SET_B)$} $end]} continue
+    set slack [get_property $path slack]
+    set pair "[unit_of $start] -> [unit_of $end]"
+    if {![dict exists $pairs $pair]} {
+      dict set pairs $pair [list $slack 0]
+    }
+    if {$slack < 0} {
+      dict set pairs $pair [list [lindex [dict get $pairs $pair] 0] [expr {[lindex [dict get $pairs $pair] 1] + 1}]]
+    }
+    lappend rows [format "%-9.3f %-16s %-16s %s -> %s" $slack [unit_of $start] [unit_of $end] $start $end]
+  }
+  set handle [open $file w]
+  puts $handle "Worst setup slack by unit pair, among the $count worst endpoints (violating endpoints counted)"
+  dict for {pair values} $pairs {
+    puts $handle [format "  %-36s %8.3f ns %5d" $pair {*}$values]
+  }
+  puts $handle ""
+  puts $handle [format "%-9s %-16s %-16s %s" slack from_unit to_unit "startpoint -> endpoint"]
+  puts $handle [join $rows \n]
+  close $handle
+}
+
+proc unit_of {name} {
+  if {[regexp {^(u_[a-z0-9_]+)[./]} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+proc report_stage {stage} {
+  global report_dir
+  file mkdir $report_dir
+  set file $report_dir/$stage.timing.txt
+  report_tns > $file
+  report_wns >> $file
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_design_area >> $file
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 >> $file
+  report_worst_paths $report_dir/$stage.worst_paths.txt
+  puts "$stage: [exec head -2 $file | tr \n { }]"
+}

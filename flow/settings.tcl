@@ -1,0 +1,90 @@
+# Fruitane-JDM flow settings, by stage
+
+set design fruitane_jdm
+set result_dir [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
+set report_dir $result_dir/reports
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The kit's own SRAM views come first: the platform's copies of the 256x48 and
+# 256x64 Liberty give A_DOUT a max_capacitance of 6.4e-14 pF, which stops repair.
+set sram_dirs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram $platform_dir]
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner.
+set corners {
+  slow {cells slow_1p08V_125C macros slow_1p08V_125C}
+  fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}
+}
+set typical_corner {cells typ_1p20V_25C macros typ_1p20V_25C}
+
+# Synthesis
+set clock_period_ps 7142
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_registers 8
+set abc_script [expr {[info exists ::env(ABC_SCRIPT)] ? $::env(ABC_SCRIPT) : "$::env(FLOW_HOME)/scripts/abc_area.script"}]
+set dont_use_cells {
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_slgcp_1
+  sg13g2_dfrbp_2
+  sg13g2_sdfbbp_1
+  sg13g2_antennanp
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set synth_units {jdm_ingest jdm_estimator jdm_prewhitener jdm_trellis jdm_traceback jdm_output_buffer}
+
+# Floorplan: an L-shaped core, a bounding box of 1.5:1 whose north-east corner is
+# left to the chip as a notch
+set target_utilization 0.53
+set aspect_ratio 1.5
+set notch_width_fraction 0.40
+set notch_height_fraction 0.45
+set site_width 0.48
+set row_height 3.78
+set die_margin_x 4.8
+set die_margin_y 3.78
+
+# Macros: halo on the pin edge, keep-out on the other edges, channels between them
+set macro_halo 40.0
+set macro_side_keepout 2.0
+set macro_room 260.0
+set macro_row_gap 44.52
+set macro_south_gap 49.52
+
+# Pins
+set pin_south_margin 4.0
+set west_pin_window {130.0 370.0}
+set notch_pin_run 250.0
+
+# Inputs that the constraints bound with set_max_delay instead of a port budget
+set asynchronous_inputs {rst_core_n rst_chan_n}
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set global_route_adjustment 0.3
+
+# Power grid. Each net has a TopMetal1 pin strap every 37.8 um, close enough to
+# reach the 45 um channels between macros. The chip's TopMetal2 straps are
+# planned as VDD and VSS pairs every 75.6 um, so each pin strap is fed every
+# 75.6 um along its length.
+set rail_width 0.44
+set pin_strap_width 3.0
+set pin_strap_pitch 37.8
+set pin_strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 12.0
+set macro_strap_offset 4.0
+
+# Placement
+set place_density 0.62
+set detail_max_displacement {500 100}
+set setup_margin 0.0
