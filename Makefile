@@ -89,3 +89,20 @@ check-floorplan-selftest: $(OUT)/2_floorplan.odb $(OUT)/3_place_detail.odb
 
 clean-flow:
 	rm -rf $(OUT)/1_synth.* $(OUT)/2_* $(OUT)/3_* $(OUT)/reports $(OUT)/logs $(OUT)/units_p* $(OUT)/selftest
+
+# Continuous integration: model tests, the bench and its mutants by sign-off,
+# the flow through global placement with its checks, and the early sign-off
+SIGNOFF_CONFIG := signoff/fruitane_jdm.toml
+
+.PHONY: ci test-model signoff-bench signoff-early
+
+ci: test-model signoff-bench ci-flow signoff-early
+
+test-model:
+	python3 -m pytest -q model
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+signoff-early: $(OUT)/3_place_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place_global.odb

@@ -32,3 +32,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Budgets the specification leaves open: the scan ports in func, where they
+# carry nothing, and the functional ports in shift, where the tester ignores
+# them. Each keeps the budget of its side of the block in the other mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 9.6]
+output_ns = [0.0, 9.6]
+driver = "sg13g2_buf_2"
+load_ff = 50
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
