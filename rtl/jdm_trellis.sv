@@ -316,10 +316,6 @@ module jdm_trellis #(
   logic [1:0]            train_b_end;
   logic [3:0]            data_index;
   logic                  data_valid;
-  logic                  feedback_update;
-  logic                  tap_update;        // inverse of feedback_update, a copy for fan-out
-  logic                  update_a4;         // feedback update (a4, j)
-  logic                  update_j;
   logic                  hold_strobe;
   logic                  pair_a_strobe;
   logic                  pair_b_strobe;
@@ -337,8 +333,6 @@ module jdm_trellis #(
     if (!rst_n) begin
       data_valid <= 1'b0;
       data_index <= '0;
-      feedback_update <= 1'b0;
-      tap_update <= 1'b1;
       hold_strobe <= 1'b0;
       pair_a_strobe <= 1'b0;
       pair_b_strobe <= 1'b0;
@@ -351,8 +345,6 @@ module jdm_trellis #(
       next_index = 4'(setup_count - 5'd2);
       data_valid <= next_valid;
       data_index <= next_index;
-      feedback_update <= next_valid & (next_index >= 4'd4) & (next_index <= 4'd7);
-      tap_update <= ~(next_valid & (next_index >= 4'd4) & (next_index <= 4'd7));
       hold_strobe <= next_valid & (next_index inside {4'd0, 4'd2, 4'd8, 4'd10, 4'd12});
       pair_a_strobe <= next_valid & (next_index inside {4'd3, 4'd11});
       pair_b_strobe <= next_valid & (next_index inside {4'd1, 4'd9});
@@ -364,23 +356,29 @@ module jdm_trellis #(
     end
   end
 
-  // index i + 1 is next, so update i - 3 of data index i is setup_count - 6
-  always_ff @(posedge clk) begin
-    {update_a4, update_j} <= 2'(setup_count - 5'd6);
-  end
-
   // update (a4, j): F[a4, 0, j] = FA[a4] + FB[j] and F[a4, 1, ~j] = FA[a4] - FB[j]
   for (genvar d = 0; d < 4; d++) begin : table_adder
+    logic feedback_update;
+    logic update_a4;
+    logic update_j;
+
+    // Operand selects, decoded a cycle ahead and kept per dimension for
+    // fan-out. Data index i + 1 is next, so update i - 3 is setup_count - 6.
+    (* keep *) always_ff @(posedge clk) begin
+      feedback_update <= (phase == SETUP) & (setup_count >= 5'd6) & (setup_count <= 5'd9);
+      {update_a4, update_j} <= 2'(setup_count - 5'd6);
+    end
+
     always_comb begin
       if (feedback_update) begin
         first_operand[d] = {pair_a[update_a4][d][12], pair_a[update_a4][d]};
       end else begin
         first_operand[d] = {{2{tap_hold[d][11]}}, tap_hold[d]};
       end
-      if (tap_update) begin
-        second_operand[d] = {{2{read_sample[d][11]}}, read_sample[d]};
-      end else begin
+      if (feedback_update) begin
         second_operand[d] = {pair_b[update_j][d][12], pair_b[update_j][d]};
+      end else begin
+        second_operand[d] = {{2{read_sample[d][11]}}, read_sample[d]};
       end
     end
 
@@ -506,7 +504,6 @@ module jdm_trellis #(
     logic                   prepare_half;      // h of the half-group prepared now
     logic [3:0]             prepare_bit_a;
     logic [3:0]             prepare_bit_b;
-    logic [1:0]             issue_source;
     logic [3:0][12:0]       zero_sum;
     logic [3:0][19:0]       pred_metric;
     logic [3:0][3:0][13:0]  pred_feedback;
@@ -525,8 +522,6 @@ module jdm_trellis #(
       end
     end
 
-    assign issue_source = source_of(int'(issue_slot), lane);
-
     // wA0 +/- wB0 of the half-group, picked in the preparation cycle
     always_ff @(posedge clk) begin
       zero_sum <= zero_pair[prepare_half];
@@ -534,11 +529,15 @@ module jdm_trellis #(
 
     // predecessors {u, x, v, y}
     for (genvar c = 0; c < 4; c++) begin : predecessor
-      logic [3:0] state;
+      logic [1:0] metric_source;
 
-      assign state = source_state(issue_source, 2'(c));
-      assign pred_metric[c] = metric_view[state];
-      assign pred_decision[c] = decision_view[state];
+      // kept per candidate, as the issue slot would drive every copy
+      (* keep *) always_ff @(posedge clk) begin
+        metric_source <= source_of(int'(prepare_slot), lane);
+      end
+
+      assign pred_metric[c] = metric_view[source_state(metric_source, 2'(c))];
+      assign pred_decision[c] = decision_view[source_state(metric_source, 2'(c))];
 
       // The feedback operands start the most critical path. Their selects
       // are decoded one-hot in the preparation cycle, with the held copies as
