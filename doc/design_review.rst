@@ -168,6 +168,19 @@ Later findings
        and nothing changes below about 26 dB.
      - model tests at 45 dB and without noise, ``pivot`` (burst
        ``0x200004``)
+   * - T1
+     - Found by synthesis of the trellis alone. The two-cycle loop of the
+       plan holds about 22 ns of logic at the slow corner against about
+       12.6 ns for two cycles. With groups issued by state bits 2 and 0,
+       every group reads a state of every other group, so the loop can take
+       at most three of the six cycles.
+     - high
+     - Half-groups issued in an order that frees four stages inside the same
+       six-cycle step, partial residuals formed before issue, carry-save
+       compare, negated feedback kept per state. Results unchanged, 782
+       cycles a burst pair.
+     - trellis unit bench against the model at both values of
+       ``STATES_PER_CYCLE``, ``workload``, P4 timing
 
 The first review also checked, and found to hold, the throughput of about 780
 cycles per burst pair against 841, the ingest at 423 cycles, the memory read

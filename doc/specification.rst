@@ -235,7 +235,7 @@ symbol of a bit:
 .. code-block:: none
 
    TA(a0, a1, a2) = sg(a0) wA[0] + sg(a1) wA[1] + sg(a2) wA[2]      (14 bits per dimension)
-   FA(a3, a4)     = sg(a3) wA[3] + sg(a4) wA[4]                     (13 bits per dimension)
+   FA(a3, a4)     = sg(a3) wA[3] + sg(a4) wA[4]                     (14 bits per dimension)
 
 and ``TB``, ``FB`` alike for user B. Sign symmetry halves them in hardware,
 which changes no result.
@@ -249,6 +249,17 @@ step ``n``, with ``p``'s tail ``(a3, a4)`` and ``(b3, b4)`` from step ``n-1``:
    e_d  = min(511, max(-511, e_d))
    bm   = (e_0^2 + e_1^2 + e_2^2 + e_3^2) >> 4
    cand = (pm[p] + bm) mod 2^20
+
+In hardware the loop is four stages deep, not two. The whole chain from the
+survivor's tail through the feedback lookup, residual, clamp, squared norm,
+path-metric add and compare is about 22 ns of logic at the slow corner. The
+half-groups (two states with the same predecessors) are issued in an order
+in which the first slot of a step never reads a state written by the last
+slot of the step before, so a four-stage loop still fits the six-cycle step.
+The partial residual without the feedback term is formed the cycle before
+issue, the clamp is decided beside the low adder bits, the compare works in
+carry-save form, and each state keeps its negated feedback value instead of
+its tail bits. None of this changes a result.
 
 Path metrics are 20 bits and wrap. A candidate ``u`` is smaller than ``v`` when
 ``(u - v) mod 2^20 >= 2^19``. Each state takes the smallest of its four
@@ -383,6 +394,58 @@ Units
      - reset synchronizers, clock gates, the eight memories and their port
        multiplexers, output skid buffer (``jdm_output_buffer``)
 
+Size
+----
+
+The plan estimated about 33,000 cells. The first synthesis of the full design
+counted the units apart (``make synth-units``, Yosys mapping to the kit's
+cells, scan flops and inferred clock gates included, mapping buffers left
+out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, 4 states a cycle
+     - Flops
+     - Cells, 2 states a cycle
+   * - ``jdm_ingest``
+     - 2,263
+     - 823
+     - 2,307
+   * - ``jdm_estimator``
+     - 27,993
+     - 1,637
+     - 28,318
+   * - ``jdm_prewhitener``
+     - 35,358
+     - 2,685
+     - 35,358
+   * - ``jdm_trellis``
+     - 70,557
+     - 5,190
+     - 42,005
+   * - ``jdm_traceback``
+     - 1,326
+     - 289
+     - 1,326
+   * - ``jdm_output_buffer`` and top
+     - 854
+     - 461
+     - 854
+   * - Total
+     - 138,351
+     - 11,085
+     - 110,168
+
+The estimate missed by a factor of four. The kit has no full-adder cell, so
+every adder bit takes several cells, and the datapath holds 18 multipliers
+in the estimator and prewhitener, one wide shared multiplier for the
+factorization and 64 squarers in the trellis's 16 branch metrics. The planned
+size is corrected to these figures, and the design is neither padded nor cut.
+Four states a cycle stays, because two miss both the carrier count and the
+latency bound.
+
 Wrappers hide every cell that is not plain logic. ``jdm_sram_256x48``,
 ``jdm_sram_256x64`` and ``jdm_sram_256x32`` hold the kit's single-port macros
 (``RM_IHPSG13_1P_256x48_c2_bm_bist`` and its 64- and 32-bit siblings),
@@ -478,3 +541,102 @@ Whitened bank
      - user B's training bits in ``[25:0]``
 
 Burst buffers hold sample ``n`` in word ``n`` as it arrives on the port.
+
+Clocks, modes and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup, hold uncertainty
+   * - Core
+     - ``clk_core``
+     - 140 MHz, 7.142 ns
+     - 25 MHz, 40 ns
+     - 210 ps, 40 ps
+   * - Channelizer
+     - ``clk_chan``
+     - 52 MHz, 19.23 ns
+     - 25 MHz, 40 ns
+     - 500 ps, 40 ps
+
+The two clocks are asynchronous. The only crossings are the ingest FIFO's
+Gray pointers and words, the reset handshake's request and acknowledge
+toggles, the reset synchronizers and the static ``test_mode``. ``func`` holds
+``test_mode`` and ``scan_en`` at 0, ``shift`` at 1. Timing is signed off at the
+slow corner (1.08 V, 125 C) with maximum RC and the fast corner with minimum
+RC, with 5% derates early and late on cells and nets. The memories have no
+-40 C view, so their -55 C view stands in at the fast corner.
+
+A core cycle leaves about 6.3 ns of logic after the clock-to-output of a scan
+flop, its setup, the 210 ps uncertainty and the 5% derate. A memory read
+takes about 5.3 ns from the macro's clock, so the read register sits at the
+pins and the macros are clocked about 0.5 ns early, which the clock tree
+sets.
+
+Every flop is a scan flop. There are 8 chains, chain 0 on ``clk_chan`` and
+chains 1 to 7 on ``clk_core``, stitched by placement. No chain crosses a
+domain or ends on a synchronizer's first stage. The unit clock gates and the
+gates that synthesis infers for register groups all take ``scan_en`` as
+their test enable.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is 1.5:1. Its north-east corner, 40%
+of the width by 45% of the height, is a notch for the chip's deinterleaver
+macros. Starting utilization is 53%, counted as synthesized cell area (scan
+flops included) plus macro area over the L's core area. The floorplan script
+derives every figure from the synthesized area. With 1.90 mm2 of cells and
+0.57 mm2 of macros the L needs 4.67 mm2, so the bounding core is
+2,920 x 1,947 um, the arm 1,752 um wide and the strip 1,074 um high.
+
+Macros stay in R0 or MX, because their signal pins lie on one long edge and
+their Metal4 supply pins run upright, where horizontal Metal5 straps cross
+them. Each pin edge faces the logic that uses it and has a 40 um halo, and
+macro sides stand at least 40 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (core coordinates, um)
+     - Orientation
+   * - ``u_pinv0``
+     - arm's north edge, x 0 to 784
+     - R0, pins south
+   * - ``u_decision0``
+     - arm's north edge, next to the notch
+     - R0, pins south
+   * - ``u_pinv1``
+     - facing ``u_pinv0`` across the estimator's room
+     - MX, pins north
+   * - ``u_decision1``
+     - top of the strip under ``u_decision0``
+     - MX, pins north
+   * - ``u_burst_buf0``, ``u_white0``, ``u_white1``
+     - south edge, west to east
+     - MX, pins north
+   * - ``u_burst_buf1``
+     - facing ``u_burst_buf0`` across the ingest's room
+     - R0, pins south
+
+The ingest sits between the burst buffers with its pins low on the west edge.
+The estimator sits between the tables, the traceback between the decision
+banks along the notch's vertical edge, where the soft values leave. The
+prewhitener sits east of the ingest over the whitened banks, and the trellis
+takes the foot and the strip. ``clk_core``, ``rst_core_n`` and the test ports
+enter on the south edge between the whitened banks. The soft-value pins lie on
+the notch's vertical edge and on the first 250 um of its horizontal edge,
+never over a macro.
+
+Signals route on Metal2 to Metal5. The grid has Metal1 rails, horizontal
+Metal5 straps that also cross every macro's supply pins, and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the
+chip. Nothing of the block, cell, wire or supply, lies in the notch. Static
+drop is held to 3% of the supply on ``VDD`` and on ``VSS``, fed only where the
+chip's TopMetal2 straps cross the TopMetal1 pins.

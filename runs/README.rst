@@ -1,0 +1,87 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is the func mode at the
+slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% derates and
+210 ps of setup uncertainty, with ideal clocks since no tree is built yet.
+Hold is the worst hold slack at that stage, before any hold repair. Overflow
+and DRC count need a global and a detailed route, which no run has reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - S1
+     - ``de5041c``
+     - synthesis per unit
+     -
+     -
+     -
+     -
+     -
+     - 1.91
+     - ``s1_first_synthesis.rst``
+   * - P1
+     - before ``efa39c3``
+     - detailed placement
+     - -1.15
+     - -467.07
+     - -0.59
+     - not run
+     - not run
+     - 2.64
+     - ``p1_p2_first_placements.rst``
+   * - P2
+     - before ``efa39c3``
+     - detailed placement
+     - -0.78
+     - -2.19
+     - -0.61
+     - not run
+     - not run
+     - 2.64
+     - ``p1_p2_first_placements.rst``
+   * - E1
+     - ``de5041c``
+     - early sign-off on a global placement
+     - FAIL (``sdc``)
+     -
+     -
+     -
+     -
+     -
+     - ``e1_early_signoff.rst``
+   * - P4
+     - ``de5041c``
+     - detailed placement
+     - -0.004
+     - -0.004
+     - -0.61
+     - not run
+     - not run
+     - 2.64
+     - ``p4_placement.rst``
+   * - C1
+     - ``f9ba5fd``
+     - ``make ci`` in a clean clone
+     - PASS
+     -
+     -
+     -
+     -
+     -
+     - ``c1_ci.rst``
+
+Cell area is the placed standard-cell area after repair, macros excluded. The
+runs before ``efa39c3`` were made on the RTL as it stood during the unit
+work, so their commits are not kept. P4's figures are the ones the README
+quotes.
