@@ -4,7 +4,7 @@ Fruitane-JDM interface
 This is what the chip sees of Fruitane-JDM: its ports, the packets on its two
 streams, its resets and the order in which things happen where requests meet.
 It is written to verify from. The arithmetic behind the soft values is in the
-specification (``doc/specification.rst``).
+Fruitane-JDM specification.
 
 Ports
 -----

@@ -12,8 +12,8 @@ both users, so a received burst is called a burst pair below.
 The block runs at 140 MHz (``clk_core``) in IHP SG13G2 and serves 96 carriers
 per timeslot. It takes derotated samples, one per symbol, from the
 channelizer on its own 52 MHz clock (``clk_chan``). The ports, packets,
-resets and register-level behaviour are in the interface document
-(``doc/interface.rst``). This document gives the arithmetic, which the
+resets and register-level behaviour are in the Fruitane-JDM interface.
+This document gives the arithmetic, which the
 reference model in ``model/`` follows bit for bit, and the internal
 structure.
 
@@ -59,7 +59,7 @@ Burst structure and symbols
 ---------------------------
 
 A burst pair is 156 samples, ``r[0]`` to ``r[155]``. Sample ``n`` belongs to
-symbol period ``n`` of the normal burst as defined in 3GPP TS 45.002,
+symbol period ``n`` of the normal burst as defined in the 3GPP standard
 "Multiplexing and multiple access on the radio path", section 5.2.3:
 
 .. list-table::
@@ -397,7 +397,7 @@ Units
 Size
 ----
 
-The plan estimated about 33,000 cells. The first synthesis of the full design
+The first estimate was about 33,000 cells. The first synthesis of the full design
 counted the units apart (``make synth-units``, Yosys mapping to the kit's
 cells, scan flops and inferred clock gates included, mapping buffers left
 out):

@@ -50,7 +50,7 @@ RESIDUAL_LIMIT = 511
 MAG_LIMIT = 127
 
 
-# Integer helpers
+# Integer arithmetic
 
 def sat(x, bits):
     top = (1 << (bits - 1)) - 1

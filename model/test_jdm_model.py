@@ -99,7 +99,7 @@ def test_burst_packet_layout():
     assert beats[1][0] == 0x800_7FF_000_FB2
 
 
-# Integer helpers
+# Integer arithmetic
 
 def test_isqrt():
     assert jdm.isqrt(0) == 0
@@ -125,7 +125,7 @@ def test_metric_compare():
     assert not jdm.metric_less((100 + (1 << 18)) % top, 100)
 
 
-def test_saturation_helpers():
+def test_saturation():
     assert jdm.sat(5000, 12) == 2047
     assert jdm.sat(-5000, 12) == -2048
     assert jdm.sat(-7, 12) == -7

@@ -674,7 +674,7 @@ module fruitane_jdm_tb;
     end
   endtask
 
-  // stimulus helpers
+  // stimulus tasks
   function automatic void push_beat(logic [51:0] beat, int reference, int gap);
     drive_item_t item;
     item.beat = beat;
