@@ -80,6 +80,16 @@ and DRC count need a global and a detailed route, which no run has reached.
      -
      -
      - ``c1_ci.rst``
+   * - C2
+     - ``5954d1a``
+     - ``make ci`` in a clean clone
+     - PASS
+     -
+     -
+     -
+     -
+     -
+     - ``c1_ci.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

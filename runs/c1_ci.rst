@@ -27,3 +27,14 @@ tests catch them:
    survivor 24  rtl/jdm_trellis_lane.sv:207     bit 3 of a carry-save majority stuck at 1
    survivor 28  rtl/jdm_trellis_residual.sv:67  ~low[9] stuck at 1
    survivor 92  rtl/jdm_trellis_msb.sv:32       group_propagate[2] stuck at 0
+
+C2 repeated the same run on ``5954d1a``, after the trellis's last change, and
+passed every step again in 19 minutes. Its mutant draw left four survivors,
+the same as above less the comparator bit in ``jdm_trellis_msb.sv``:
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed
+   figures: bench_burst_pair_cycles=776 bench_latency_cycles=1782
+   check-floorplan: all checks passed
+   PASS  sdc          23 of 23 items passed, 79 s
