@@ -105,7 +105,7 @@ set decision_x [expr {floor(($notch_x - $decision_width) / $site_width) * $site_
 set plan [list \
   $pinv0 0 $arm_top R0 \
   $pinv1 0 [expr {$arm_top - $macro_room - $macro_height}] MX \
-  $decision1 $decision_x [expr {$notch_y - $macro_height}] MX \
+  $decision1 [expr {$decision_x - $notch_corner_channel}] [expr {$notch_y - $macro_height}] MX \
   $burst0 0 0 MX \
   $burst1 0 [expr {$macro_height + $macro_room}] R0]
 if {$decision_x - $pinv_width >= $macro_halo} {
@@ -113,7 +113,7 @@ if {$decision_x - $pinv_width >= $macro_halo} {
 } else {
   # Too narrow an arm for both tables and a decision bank: the bank goes beside
   # its twin at the top of the strip.
-  set moved_x [expr {floor(($decision_x - $macro_row_gap - $decision_width) / $site_width) * $site_width}]
+  set moved_x [expr {floor(($decision_x - $notch_corner_channel - $macro_row_gap - $decision_width) / $site_width) * $site_width}]
   puts [format "Warning: arm %.2f um is narrower than %.2f um, so u_decision0 moves to x %.2f at the top of the strip" \
     $notch_x [expr {$pinv_width + $macro_halo + $decision_width}] $moved_x]
   lappend plan $decision0 $moved_x [expr {$notch_y - $macro_height}] MX

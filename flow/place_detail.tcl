@@ -11,10 +11,10 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 
-# Legalizing the repaired cells costs some of what repair won, so a second,
-# shorter round follows
-foreach round {1 2} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Legalizing the repaired cells costs some of what repair won, so a second
+# round follows on the worst endpoints alone
+foreach tns_share {100 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share
   detailed_placement -max_displacement $detail_max_displacement
   estimate_parasitics -placement
 }

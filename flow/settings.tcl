@@ -59,6 +59,11 @@ set macro_room 260.0
 set macro_row_gap 44.52
 set macro_south_gap 49.52
 
+# The lower decision bank stops short of the notch's vertical edge. Flush with
+# it, the bank walled the arm off from the strip under the notch, and global
+# routing took nets from one to the other round the bank's west end.
+set notch_corner_channel 60.0
+
 # Pins
 set pin_south_margin 4.0
 set west_pin_window {130.0 370.0}
