@@ -28,7 +28,7 @@ define run_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: synth synth-units floorplan place-global place image route-estimate ci-flow check-floorplan \
+.PHONY: synth synth-units floorplan place-global place clock-tree route-global route final image route-estimate ci-flow check-floorplan \
 	check-floorplan-selftest clean-flow
 
 synth: $(OUT)/1_synth.v
@@ -54,6 +54,47 @@ $(OUT)/reports/%.func.timing.txt: $(OUT)/%.odb flow/report.tcl
 
 $(OUT)/3_place_detail.png: $(OUT)/3_place_detail.odb flow/image.tcl
 	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,image)
+
+clock-tree: $(OUT)/4_clock_tree.odb
+
+$(OUT)/4_clock_tree.odb: $(OUT)/3_place_detail.odb flow/clock_tree.tcl constraints/fruitane_jdm.sdc $(COMMON)
+	$(call run_stage,$(OPENROAD) flow/clock_tree.tcl,4_clock_tree)
+
+route-global: $(OUT)/5_route_global.odb
+route: $(OUT)/5_route_detail.odb
+final: $(OUT)/6_final.odb $(OUT)/6_final.gds
+
+$(OUT)/5_route_global.odb: $(OUT)/4_clock_tree.odb flow/route_global.tcl $(COMMON)
+	$(call run_stage,$(OPENROAD) flow/route_global.tcl,5_route_global)
+
+$(OUT)/5_route_detail.odb: $(OUT)/5_route_global.odb flow/route_detail.tcl $(COMMON)
+	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,5_route_detail)
+
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_route_detail.odb flow/final.tcl $(COMMON)
+	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
+
+# GDS from the final DEF and the kit's cell and SRAM layouts. The layout tool's
+# technology names its LEF files relative to the DEF's folder, or the GDS
+# loses its vias.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+PYTHON_EXE ?= python3
+
+$(OUT)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) \
+	  --reference-dir $(OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/klayout.lyt
+	$(call run_stage,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=fruitane_jdm \
+	  -rd in_def=$(OUT)/6_final.def -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= -rd seal_file= \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+
+# The SRAM layouts' bit-cell kit cells are empty by design
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 route-estimate: $(OUT)/3_place_detail.odb flow/route_estimate.tcl
 	$(call run_stage,$(OPENROAD) flow/route_estimate.tcl,3_route_estimate)
@@ -90,7 +131,7 @@ check-floorplan-selftest: $(OUT)/2_floorplan.odb $(OUT)/3_place_detail.odb
 clean-flow:
 	rm -rf $(OUT)/1_synth.* $(OUT)/2_* $(OUT)/3_* $(OUT)/reports $(OUT)/logs $(OUT)/units_p* $(OUT)/selftest
 
-# Continuous integration: model tests, the bench and its mutants by sign-off,
+# Continuous integration: model tests, the bench, its coverage and mutants by sign-off,
 # the flow through global placement with its checks, and the early sign-off
 SIGNOFF_CONFIG := signoff/fruitane_jdm.toml
 
@@ -102,7 +143,26 @@ test-model:
 	python3 -m pytest -q model
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 signoff-early: $(OUT)/3_place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place_global.odb
+
+# Sign-off: the whole flow to GDS, the sign-off command on the result, and the
+# project's own checks. The feed points for the drop analysis follow the final
+# power grid, so a copy is rebuilt and must equal the committed one.
+.PHONY: signoff signoff-run power-sources
+
+power-sources: $(OUT)/6_final.odb scripts/power_sources.tcl
+	POWER_DB=$(OUT)/6_final.odb POWER_SOURCES=$(OUT)/power_sources.toml \
+	  $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log
+	diff -I '^# Generated' signoff/power_sources.toml $(OUT)/power_sources.toml > /dev/null || \
+	  { echo "signoff/power_sources.toml is out of date: copy $(OUT)/power_sources.toml"; exit 1; }
+
+signoff-run: $(OUT)/6_final.odb $(OUT)/6_final.gds power-sources
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+signoff: signoff-run checks check-floorplan
+
+include scripts/checks.mk
+include flow/handoff.mk

@@ -67,7 +67,8 @@
       "+test=channels +seed=6 +verilator+quiet",
       "+test=stalls +seed=7 +verilator+quiet",
       "+test=config +seed=8 +verilator+quiet",
-      "+test=latency +seed=9 +verilator+quiet"
+      "+test=latency +seed=9 +verilator+quiet",
+      "+test=corners +seed=10 +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,7 +34,11 @@ if {[info exists ::test_controls_free] && $::test_controls_free} {
 }
 
 # Environment
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Timing models for the chip leave the inputs undriven (::timing_model_view),
+# because write_timing_model counts the clock port's driving cell into every arc.
+if {!([info exists ::timing_model_view] && $::timing_model_view)} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
 set_load 0.05 [get_ports s_axis_tready]
 set_max_transition 1.2 [current_design]

@@ -258,8 +258,9 @@ must be applied together.
 the two synchronizer stages and the handshake below on both clocks.
 
 A core reset clears everything behind the port, including bursts in flight and
-any output packet partly sent. ``m_axis_tvalid`` falls at once, and the decoder
-must drop a partial packet. It also clears the FIFO on both sides and holds
+any output packet partly sent. ``m_axis_tvalid``, ``m_axis_tuser`` and
+``m_axis_tlast`` fall at once, and the decoder must drop a partial packet.
+``m_axis_tdata`` keeps no reset value. It also clears the FIFO on both sides and holds
 ``s_axis_tready`` low asynchronously, so this holds with ``clk_chan`` stopped.
 Loaded flags are cleared, and pairs must be loaded again.
 

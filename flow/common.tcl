@@ -36,6 +36,7 @@ proc open_stage {database {mode flow}} {
   read_db $database
   read_constraints $mode
   set_routing_rules
+  set_dont_use $::dont_use_cells
 }
 
 proc std_cell_area {} {

@@ -77,6 +77,16 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set global_route_adjustment 0.3
 
+# Global routing for the detailed router. Metal2 and Metal3 carried most of
+# the demand in the route estimate (46% and 48%, Metal4 and Metal5 under 17%),
+# so they keep more room free, which the detailed router needs to close.
+set route_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 50
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Power grid. Each net has a TopMetal1 pin strap every 37.8 um, close enough to
 # reach the 45 um channels between macros. The chip's TopMetal2 straps are
 # planned as VDD and VSS pairs every 75.6 um, so each pin strap is fed every
@@ -85,6 +95,8 @@ set rail_width 0.44
 set pin_strap_width 3.0
 set pin_strap_pitch 37.8
 set pin_strap_offset 13.6
+set chip_strap_pitch 75.6
+set chip_strap_offset 37.8
 set macro_strap_width 2.0
 set macro_strap_pitch 12.0
 set macro_strap_offset 4.0
@@ -93,3 +105,22 @@ set macro_strap_offset 4.0
 set place_density 0.62
 set detail_max_displacement {500 100}
 set setup_margin 0.0
+
+# Clock tree. The kit's fanout limit of 8 binds clock nets too, so leaf
+# clusters hold at most 8 sinks.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# Each SRAM's clock pin leads the mean clock arrival at its read register by
+# this much, within the tolerance
+set sram_clock_advance 0.5
+set sram_clock_tolerance 0.08
+set sram_clock_tap_allowance 0.3
+set sram_clock_buffer sg13g2_buf_8
+set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+# Timing repair after the tree, at both corners
+set hold_margin 0.05

@@ -19,6 +19,9 @@ PROFILE = [1.0, 0.75, 0.5, 0.2, 0.1]
 SWAP_PAIR = 3
 SWAP_TRAIN_A = jdm.tsc_bits(jdm.TSC_SET1[2])
 SWAP_TRAIN_B = jdm.tsc_bits(jdm.TSC_SET2[5])
+CORNER_SEED = 45003
+SATURATE_PAIR = 7
+SATURATE_GAIN = 16
 
 
 # Random numbers
@@ -239,6 +242,148 @@ def latency_bursts(rng):
     return bursts
 
 
+# Corner cases of the trellis and the estimator. They draw from their own
+# random stream, so the sets above stay as they are.
+
+def impulse_burst(rng, tag, pair, snr_db, fraction, low, high):
+    """Data samples hit by impulses, so that most branches clamp."""
+    train_a, train_b = jdm.standard_pair(pair)
+    burst = make_burst(rng, tag, pair, train_a, train_b, snr_db)
+    for n in jdm.DATA_SYMBOLS:
+        if rng.random() < fraction:
+            burst["samples"][n] = [
+                max(-2048, min(2047, v + int((low + (high - low) * rng.random())
+                                             * (1 if rng.random() < 0.5 else -1))))
+                for v in burst["samples"][n]]
+    burst["expect"] = "clamp"
+    return burst
+
+
+def weak_user_burst(rng, tag, pair, snr_db, weak_db, weak_user):
+    """One user far below the other, so that its candidates nearly tie."""
+    train_a, train_b = jdm.standard_pair(pair)
+    bits_a = burst_bits(rng, train_a)
+    bits_b = burst_bits(rng, train_b)
+    h = random_channel(rng)
+    gain = 10.0 ** (weak_db / 20.0)
+    h[weak_user] = [[v * gain for v in tap] for tap in h[weak_user]]
+    h, sigma = scale_channel(h, snr_db)
+    samples = synthesize(rng, h, bits_a, bits_b, sigma)
+    return {"tag": tag, "pair": pair, "snr_db": snr_db, "samples": samples,
+            "expect": "weak"}
+
+
+def end_state_burst(rng, tag, pair, amplitude, sigma, lean):
+    """The left half's end state decides symbols 59 and 60 of both users.
+
+    Each user has taps 0 and 2 only, user A on antenna 0 and user B on
+    antenna 1. Samples 61 to 65 are zero, which asks a[n] = -a[n-2], so
+    a60 = a64 and a59 = -a65 on the survivor into the end state. Samples 59
+    and 60 lean the other way, which keeps the reliabilities of a59 and a60
+    above zero while the end state still wins.
+    """
+    train_a, train_b = jdm.standard_pair(pair)
+    bits_a = burst_bits(rng, train_a)
+    bits_b = burst_bits(rng, train_b)
+
+    def ideal(a_terms, b_terms):
+        return [amplitude * a_terms, 0.6 * amplitude * a_terms,
+                amplitude * b_terms, 0.6 * amplitude * b_terms]
+
+    values = []
+    for n in range(jdm.SAMPLES):
+        values.append(ideal(symbol_at(bits_a, n) + symbol_at(bits_a, n - 2),
+                            symbol_at(bits_b, n) + symbol_at(bits_b, n - 2)))
+    for n in range(61, 66):
+        values[n] = ideal(0, 0)
+    values[60] = ideal(symbol_at(bits_a, 58) - lean * jdm.symbol(train_a[3]),
+                       symbol_at(bits_b, 58) - lean * jdm.symbol(train_b[3]))
+    values[59] = ideal(symbol_at(bits_a, 57) + lean * jdm.symbol(train_a[4]),
+                       symbol_at(bits_b, 57) + lean * jdm.symbol(train_b[4]))
+    samples = [[max(-2048, min(2047, int(math.floor(v + sigma * gauss(rng) + 0.5))))
+                for v in value] for value in values]
+    return {"tag": tag, "pair": pair, "snr_db": None, "samples": samples,
+            "expect": "end_state"}
+
+
+def end_state_matters(burst, tables):
+    """Which left end-state bits change the output packet when inverted."""
+    words_a, words_b = tables[burst["pair"]]
+    packet, result = jdm.demodulate(burst["samples"], words_a, words_b, burst["tag"])
+    bank = result["bank"]
+    train_a, train_b = result["train_a"], result["train_b"]
+    end = jdm.left_end_state(train_a, train_b)
+    soft = jdm.soft_values(bank, train_a, train_b)
+    matters = 0
+    for bit in range(4):
+        bits_a, bits_b = {}, {}
+        jdm._walk(bank, 3, 65, end ^ (1 << bit), bits_a, bits_b)
+        for n in range(3, 61):
+            rel = bank[128 + jdm.step_index(n + 1)]
+            soft_a = (-(rel & 0xFF) if bits_a[n] else rel & 0xFF) & 0xFF
+            soft_b = (-((rel >> 8) & 0xFF) if bits_b[n] else (rel >> 8) & 0xFF) & 0xFF
+            if soft_a != soft[0][n] or soft_b != soft[1][n]:
+                matters |= 1 << bit
+    return matters
+
+
+def corner_bursts(rng, tables):
+    bursts = []
+    tag = 0x500000
+
+    # impulses on the data, residuals beyond the clamp of 511
+    for index in range(6):
+        snr_db = 14.0 + 12.0 * rng.random()
+        fraction = 0.2 + 0.25 * rng.random()
+        low = 250.0 + 250.0 * rng.random()
+        high = low + 500.0 + 1000.0 * rng.random()
+        bursts.append(impulse_burst(rng, tag, index % 8, snr_db, fraction, low, high))
+        tag += 1
+
+    # one user 20 dB to 35 dB below the other
+    for index in range(6):
+        snr_db = 6.0 + 10.0 * rng.random()
+        weak_db = -20.0 - 15.0 * rng.random()
+        bursts.append(weak_user_burst(rng, tag, (index + 6) % 8, snr_db, weak_db, index % 2))
+        tag += 1
+
+    # end state of the left half, kept only where every bit shows
+    found = 0
+    while found < 3:
+        pair = (found + 3) % 8
+        burst = end_state_burst(rng, tag, pair, 600.0, 20.0, 0.3)
+        if end_state_matters(burst, tables) == 0xF:
+            bursts.append(burst)
+            tag += 1
+            found += 1
+    return bursts
+
+
+def saturate_tables():
+    """Pair 7's coefficients times 16, clipped to 16 bits."""
+    train_a, train_b = jdm.standard_pair(SATURATE_PAIR)
+    coef_a, coef_b = jdm.pinv_coefficients(train_a, train_b)
+    scaled = []
+    for coef in (coef_a, coef_b):
+        scaled.append([[jdm.sat(SATURATE_GAIN * v, 16) for v in row] for row in coef])
+    return jdm.pack_table(scaled[0], train_a), jdm.pack_table(scaled[1], train_b)
+
+
+def saturate_bursts(rng):
+    bursts = []
+    train_a, train_b = jdm.standard_pair(SATURATE_PAIR)
+    for index, snr_db in enumerate((30.0, 20.0)):
+        burst = make_burst(rng, 0x600000 + index, SATURATE_PAIR, train_a, train_b, snr_db)
+        burst["expect"] = "saturate"
+        bursts.append(burst)
+    return bursts
+
+
+def check_saturate_cases(results):
+    taps = [v for result in results for tap in result["taps"] for v in tap]
+    assert 32767 in taps and -32768 in taps, "saturate: taps not clipped both ways"
+
+
 def all_cases():
     """Every case set, in a fixed order so the random stream is reproduced."""
     rng = random.Random(SEED)
@@ -247,6 +392,14 @@ def all_cases():
         "pivot": pivot_bursts(rng),
         "swap": swap_bursts(rng),
         "latency": latency_bursts(rng),
+    }
+
+
+def extra_cases(tables):
+    rng = random.Random(CORNER_SEED)
+    return {
+        "corner": corner_bursts(rng, tables),
+        "saturate": saturate_bursts(rng),
     }
 
 
@@ -316,6 +469,31 @@ def write_cases(folder):
 
     for burst, result in zip(cases["pivot"], results["pivot"]):
         check_pivot_case(burst, result)
+
+    saturated = list(tables)
+    saturated[SATURATE_PAIR] = saturate_tables()
+    saturate_config = jdm.config_packet(SATURATE_PAIR, *saturated[SATURATE_PAIR])
+    write_hex(os.path.join(folder, "config_saturate.hex"),
+              [input_word(b) for b in saturate_config], INPUT_DIGITS)
+
+    extra = extra_cases(tables)
+    for name in ("corner", "saturate"):
+        set_tables = saturated if name == "saturate" else tables
+        beats_in, beats_out, results[name] = demodulate_set(extra[name], set_tables)
+        preload = saturate_config if name == "saturate" else config
+        assert jdm.run_stream(preload + beats_in) == beats_out
+        write_hex(os.path.join(folder, f"bursts_{name}.hex"),
+                  [input_word(b) for b in beats_in], INPUT_DIGITS)
+        write_hex(os.path.join(folder, f"expect_{name}.hex"),
+                  [output_word(b) for b in beats_out], OUTPUT_DIGITS)
+        cases[name] = extra[name]
+
+    for burst in extra["saturate"]:
+        stats = {}
+        jdm.estimate(burst["samples"], *saturated[SATURATE_PAIR], stats)
+        low, high = stats["residual"]
+        assert low < -32768 and high > 32767, "saturate: training residual not clipped"
+    check_saturate_cases(results["saturate"])
     return cases, results
 
 

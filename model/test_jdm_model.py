@@ -184,7 +184,7 @@ def test_generator_reproduces_committed_files(tmp_path):
     gc.write_cases(str(tmp_path))
     committed = sorted(f for f in os.listdir(CASES) if f.endswith(".hex"))
     fresh = sorted(f for f in os.listdir(tmp_path) if f.endswith(".hex"))
-    assert committed == fresh and len(fresh) == 10
+    assert committed == fresh and len(fresh) == 15
     for name in fresh:
         assert filecmp.cmp(os.path.join(CASES, name), os.path.join(tmp_path, name),
                            shallow=False), name
@@ -195,7 +195,10 @@ def test_committed_file_counts():
              "bursts_nominal": (24 * 157, 13), "expect_nominal": (24 * 60, 9),
              "bursts_pivot": (6 * 157, 13), "expect_pivot": (6 * 60, 9),
              "bursts_swap": (4 * 157, 13), "expect_swap": (4 * 60, 9),
-             "bursts_latency": (12 * 157, 13), "expect_latency": (12 * 60, 9)}
+             "bursts_latency": (12 * 157, 13), "expect_latency": (12 * 60, 9),
+             "config_saturate": (113, 13),
+             "bursts_corner": (15 * 157, 13), "expect_corner": (15 * 60, 9),
+             "bursts_saturate": (2 * 157, 13), "expect_saturate": (2 * 60, 9)}
     for name, (count, digits) in sizes.items():
         with open(os.path.join(CASES, name + ".hex")) as f:
             lines = f.read().splitlines()

@@ -29,14 +29,25 @@ module jdm_output_buffer (
 
   assign skid_valid_next = main_free ? 1'b0 : (skid_valid || accept);
 
+  // TUSER and TLAST are reset as well, so that no control output of the
+  // block is unknown after reset, even while TVALID is low
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
       skid_valid <= 1'b0;
       out_ready <= 1'b0;
     end else begin
       if (main_free) begin
         m_axis_tvalid <= skid_valid || accept;
+      end
+      if (main_free && skid_valid) begin
+        m_axis_tuser <= skid_user;
+        m_axis_tlast <= skid_last;
+      end else if (main_free && accept) begin
+        m_axis_tuser <= out_user;
+        m_axis_tlast <= out_last;
       end
       skid_valid <= skid_valid_next;
       out_ready <= !skid_valid_next;
@@ -46,12 +57,8 @@ module jdm_output_buffer (
   always_ff @(posedge clk) begin
     if (main_free && skid_valid) begin
       m_axis_tdata <= skid_data;
-      m_axis_tuser <= skid_user;
-      m_axis_tlast <= skid_last;
     end else if (main_free && accept) begin
       m_axis_tdata <= out_data;
-      m_axis_tuser <= out_user;
-      m_axis_tlast <= out_last;
     end
 
     if (!main_free && accept) begin

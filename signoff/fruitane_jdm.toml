@@ -1,5 +1,5 @@
 # Fruitane-JDM sign-off configuration, base revision
-include = "signoff/fruitane_jdm.limits.toml"
+include = ["signoff/fruitane_jdm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -59,3 +59,29 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Clock-domain crossings, all inside the ingest
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.acknowledge_toggle", "u_ingest.request_toggle", "u_ingest.u_fifo.read_gray", "u_ingest.u_fifo.u_write_gray_sync.d"]
+reason = "Gray-coded FIFO pointers and the channelizer-reset request and acknowledge toggles, each through a two-stage jdm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_fifo.storage"]
+to = ["u_ingest.head", "u_ingest.head_last"]
+reason = "FIFO words are read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_chan_ctrl_reset_sync.released", "u_chan_ctrl_reset_sync.u_sync.stage1", "u_chan_fifo_reset_sync.released", "u_chan_fifo_reset_sync.u_sync.stage1", "u_core_reset_sync.released", "u_core_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously everywhere and is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_chan_n"]
+to = ["u_chan_ctrl_reset_sync.released", "u_chan_ctrl_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "the channelizer reset clears only the channelizer side's control and is released through a clk_chan synchronizer"

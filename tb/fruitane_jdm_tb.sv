@@ -1,4 +1,4 @@
-// Runs (+test=): workload, latency, pivot, channels, stalls, config, reset_core, reset_chan, reset_both
+// Runs (+test=): workload, latency, pivot, channels, stalls, config, corners, reset_core, reset_chan, reset_both
 `timescale 1ns / 1ps
 
 // clock periods and reset offsets come from plusargs
@@ -29,6 +29,7 @@ module fruitane_jdm_tb;
   logic        m_axis_tvalid;
   logic        m_axis_tlast;
   logic        m_axis_tready = 1'b1;
+  logic        test_mode = 1'b0;
   logic [7:0]  scan_out;
 
   fruitane_jdm dut (
@@ -46,7 +47,7 @@ module fruitane_jdm_tb;
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tready(m_axis_tready),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out)
@@ -82,9 +83,12 @@ module fruitane_jdm_tb;
   int          model_length[$];
   int          standard_config[8];
   int          swap_config = -1;
+  int          saturate_config = -1;
   int          nominal[$];
   int          pivot[$];
   int          swap[$];
+  int          corner[$];
+  int          saturate[$];
   int          latency[$];
   bit          vectors_ok = 1'b1;
 
@@ -309,10 +313,16 @@ module fruitane_jdm_tb;
     packets = read_input("config_swap.hex", 1);
     if (packets == 1) swap_config = first;
     else vectors_ok = 1'b0;
+    first = input_first.size();
+    packets = read_input("config_saturate.hex", 2);
+    if (packets == 1) saturate_config = first;
+    else vectors_ok = 1'b0;
     read_bursts("bursts_nominal.hex", "expect_nominal.hex", 0, nominal);
     read_bursts("bursts_pivot.hex", "expect_pivot.hex", 0, pivot);
     read_bursts("bursts_swap.hex", "expect_swap.hex", 1, swap);
     read_bursts("bursts_latency.hex", "expect_latency.hex", 0, latency);
+    read_bursts("bursts_corner.hex", "expect_corner.hex", 0, corner);
+    read_bursts("bursts_saturate.hex", "expect_saturate.hex", 2, saturate);
   endfunction
 
   function automatic int burst_pair(int id);
@@ -335,6 +345,7 @@ module fruitane_jdm_tb;
 
   function automatic int required_config(int id, int pair);
     if (input_table[id] == 1) return swap_config;
+    if (input_table[id] == 2) return saturate_config;
     return standard_config[pair];
   endfunction
 
@@ -1031,6 +1042,16 @@ module fruitane_jdm_tb;
     push_scratch(-1, 0);
     push_packet(nominal_on_pair(5, 2), 0);
 
+    // one-beat bursts whose first beat also carries code 4 or 3
+    load_scratch(nominal_on_pair(3, 0));
+    scratch = scratch[0:0];
+    scratch[0][50] = 1'b1;
+    scratch[0][49:48] = 2'b11;
+    push_scratch(-1, 0);
+    scratch[0][49:48] = 2'b01;
+    scratch[0][27:24] = 4'd12;
+    push_scratch(-1, 0);
+
     // pair index above 7 in a descriptor
     load_scratch(nominal_on_pair(6, 2));
     scratch[0][27:24] = 4'd9;
@@ -1049,6 +1070,37 @@ module fruitane_jdm_tb;
     for (int i = 0; i < swap.size(); i++) push_packet(swap[i], 0);
     push_packet(standard_config[3], 0);
     push_packet(nominal_on_pair(3, 0), 0);
+    wait_drained();
+  endtask
+
+  // clamped residuals, near ties, the left end state and saturated estimates
+  task automatic run_corners();
+    power_up(1'b1, 1'b0);
+    for (int i = 0; i < corner.size(); i++) push_packet(corner[i], i % 3 == 0 ? 10 : 0);
+    wait_drained();
+
+    // scaled table on its pair, then the standard one again
+    push_packet(saturate_config, 0);
+    for (int i = 0; i < saturate.size(); i++) push_packet(saturate[i], 0);
+    push_packet(standard_config[burst_pair(saturate[0])], 0);
+    push_packet(nominal_on_pair(burst_pair(saturate[0]), 0), 0);
+    wait_drained();
+
+    // test mode takes the resets straight from the pins
+    assert_reset(1'b1, 1'b1);
+    test_mode = 1'b1;
+    ack_core_needed = 0;
+    push_config_set();
+    for (int i = 0; i < 3; i++) push_packet(corner[i], 0);
+    #80;
+    release_reset(1'b1, 1'b1);
+    wait_drained();
+    assert_reset(1'b1, 1'b1);
+    test_mode = 1'b0;
+    push_config_set();
+    push_packet(nominal[0], 0);
+    #80;
+    release_reset(1'b1, 1'b1);
     wait_drained();
   endtask
 
@@ -1294,6 +1346,7 @@ module fruitane_jdm_tb;
     case (test_name)
       "workload": watchdog_us = 400.0;
       "latency": watchdog_us = 300.0;
+      "corners": watchdog_us = 300.0;
       "pivot": watchdog_us = 150.0;
       "channels": watchdog_us = 400.0;
       "stalls": watchdog_us = 600.0;
@@ -1320,6 +1373,7 @@ module fruitane_jdm_tb;
       case (test_name)
         "workload": run_workload();
         "latency": run_latency();
+        "corners": run_corners();
         "pivot": run_pivot();
         "channels": run_channels();
         "stalls": run_stalls();

@@ -1,0 +1,212 @@
+# Clock tree, SRAM clock advance, then setup and hold repair at both corners
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $::env(THREADS)
+
+open_stage $result_dir/3_place_detail.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The SRAMs' clock pins leave the tree builder, which would otherwise balance
+# them against the registers. They are hung on the finished tree below.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  lappend srams [list $inst [$pin getNet]]
+  $pin disconnect
+}
+
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# Port budgets follow the tree, so the constraints are read again now
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival at a pin at the slow corner in ns, mean of early and late
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[dict get $times clk_core slow] * 1e9}]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  error "[$inst getName] drives nothing"
+}
+
+# Takes a trial delay cell out again. remove_buffers is not used, because
+# with a name that matches nothing it strips every buffer.
+proc unbuffer {cell} {
+  set input_net [[$cell findITerm A] getNet]
+  set output_net [[$cell findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Registers whose data input a net reaches, through repair buffers
+proc registers_fed {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[registers_fed [[$inst findITerm X] getNet]]
+    } elseif {[[$load getMTerm] getName] eq "D"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# SRAM clock advance. For each macro we walk up the tree from its read
+# register until a net arrives early enough, tap it with a buffer at the
+# macro's clock pin, and add delay cells ahead of that buffer until the pin
+# lands within the tolerance of its target.
+set report [open $report_dir/4_clock_tree.sram_clock.txt w]
+puts $report [format "%-20s %9s %9s %9s %9s  %s" macro registers target arrival advance tap]
+foreach entry $srams {
+  lassign $entry macro old_net
+  set wrapper [lindex [split [$macro getName] .] 0]
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lappend registers {*}[registers_fed [$iterm getNet]]
+  }
+  if {![llength $registers]} {
+    error "no read register found for [$macro getName]"
+  }
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [clock_arrival [$register getName]/CLK]}]
+  }
+  set register_arrival [expr {$total / [llength $registers]}]
+  set target [expr {$register_arrival - $sram_clock_advance}]
+
+  # Tap buffer at the clock pin
+  set pin_box [[$macro findITerm A_CLK] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer_name "${wrapper}_clock_tap"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "${wrapper}_clock"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm X] connect $tap_net
+  [$macro findITerm A_CLK] connect $tap_net
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+
+  # Up the tree to the first net with room for one more load that arrives
+  # ahead of the target by the tap buffer and its wire. Where the wire from a
+  # wide upper net comes out longer, the tap moves up one more level.
+  set net [[[lindex $registers 0] findITerm CLK] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+      set arrival [clock_arrival [$driver getName]/[output_pin $driver]]
+      set input [expr {[[$driver getMaster] getName] eq $clock_gate_cell ? "CLK" : "A"}]
+      if {$arrival >= $target - $sram_clock_tap_allowance || [load_count $net] >= $cts_cluster_size} {
+        set net [[$driver findITerm $input] getNet]
+        continue
+      }
+    }
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    if {$driver eq "" || [clock_arrival [$macro getName]/A_CLK] <= $target + $sram_clock_tolerance} break
+    [$buffer findITerm A] disconnect
+    set net [[$driver findITerm $input] getNet]
+  }
+
+  # Delay cells, largest that still fits, until within the tolerance
+  set index 0
+  while {1} {
+    set arrival [clock_arrival [$macro getName]/A_CLK]
+    set short [expr {$target - $arrival}]
+    if {$short <= $sram_clock_tolerance} break
+    set placed 0
+    foreach cell $sram_delay_cells {
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list $buffer_name/A] \
+        -buffer_name "${wrapper}_clock_delay$index" -net_name "${wrapper}_clock_delay$index" \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      # The tool may rename the cell, so it is found as the tap's driver
+      set delay_cell [net_driver [[$buffer findITerm A] getNet]]
+      estimate_parasitics -placement
+      set late [expr {[clock_arrival [$macro getName]/A_CLK] - $target}]
+      if {$late <= $sram_clock_tolerance} {
+        set placed 1
+        break
+      }
+      unbuffer $delay_cell
+      estimate_parasitics -placement
+    }
+    if {!$placed} break
+    set net [[$delay_cell findITerm X] getNet]
+    incr index
+  }
+  set arrival [clock_arrival [$macro getName]/A_CLK]
+  puts $report [format "%-20s %9.3f %9.3f %9.3f %9.3f  %s, %d delay cells" $wrapper $register_arrival $target $arrival \
+    [expr {$register_arrival - $arrival}] [$net getName] $index]
+}
+close $report
+puts [exec cat $report_dir/4_clock_tree.sram_clock.txt]
+
+detailed_placement -max_displacement $detail_max_displacement
+estimate_parasitics -placement
+report_stage 4_clock_tree_before_repair
+
+write_db $result_dir/4_clock_tree_unrepaired.odb
+
+# Setup first, then hold with a margin, each at both corners. Buffer removal
+# is left out: its slew estimate on the wide fan-out nets of the trellis
+# tables ran for over 40 minutes without finishing one endpoint.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement -max_displacement $detail_max_displacement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_buffer_removal
+detailed_placement -max_displacement $detail_max_displacement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_clock_tree
+report_clock_skew -digits 3 > $report_dir/4_clock_tree.skew.txt
+write_db $result_dir/4_clock_tree.odb
