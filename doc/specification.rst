@@ -258,8 +258,9 @@ in which the first slot of a step never reads a state written by the last
 slot of the step before, so a four-stage loop still fits the six-cycle step.
 The partial residual without the feedback term is formed the cycle before
 issue, the clamp is decided beside the low adder bits, the compare works in
-carry-save form, and each state keeps its negated feedback value instead of
-its tail bits. None of this changes a result.
+carry-save form, the feedback value of each candidate's new tail is looked up
+beside the compare, and each state keeps its negated feedback value instead
+of its tail bits. None of this changes a result.
 
 Path metrics are 20 bits and wrap. A candidate ``u`` is smaller than ``v`` when
 ``(u - v) mod 2^20 >= 2^19``. Each state takes the smallest of its four

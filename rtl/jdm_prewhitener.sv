@@ -75,12 +75,20 @@ module jdm_prewhitener (
   logic signed [17:0] matrix [10];
 
   logic signed [15:0] x [4];
-  logic signed [33:0] product [10];
+  logic [36:0]        product_sum [10];
+  logic [36:0]        product_carry [10];
+  logic [36:0]        energy_reduced_sum;
+  logic [36:0]        energy_reduced_carry;
+  logic [36:0]        energy_next;
+  logic               energy_clear;
+  logic [36:0]        rounding;
   logic [35:0]        energy;
+  logic [36:0]        row_next [4];
   logic signed [36:0] row_sum [4];
   logic [11:0]        whitened [4];
   logic [47:0]        sample_data;
 
+  logic [47:0] tap_word;
   logic [22:0] squares [4];
   logic [26:0] white_energy_a;
   logic [26:0] white_energy_b;
@@ -200,6 +208,9 @@ module jdm_prewhitener (
   );
 
   // whitening multipliers, the diagonal ones squaring the taps first
+  // Products stay in carry-save form at the width of the row sums, where
+  // the sum and carry of every product meet in one adder tree. Modulo 2^37
+  // the two halves add up to the product, and every sum fits in 37 bits.
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       x[d] = signed'(taps[0][16*d +: 16]);
@@ -210,30 +221,138 @@ module jdm_prewhitener (
     if (energy_step != '0 || state == WHITEN) begin
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j <= i; j++) begin
-          product[i * (i + 1) / 2 + j] <= x[j] * matrix[i * (i + 1) / 2 + j];
+          {product_carry[i * (i + 1) / 2 + j], product_sum[i * (i + 1) / 2 + j]}
+            <= booth_product(x[j], matrix[i * (i + 1) / 2 + j]);
         end
       end
     end
   end
 
+  // radix-4 Booth rows of x times an entry of W, reduced to sum and carry
+  function automatic logic [73:0] booth_product(logic signed [15:0] value, logic signed [17:0] weight);
+    logic [36:0] row [10];
+    logic [18:0] weight_bits;
+    logic [73:0] level1 [3];
+    logic [73:0] level2 [2];
+    logic [73:0] level3;
+    logic [73:0] level4;
+    weight_bits = {weight, 1'b0};
+    row[9] = '0;
+    for (int i = 0; i < 9; i++) begin
+      logic [2:0]  digit;
+      logic [16:0] magnitude;
+      digit = weight_bits[2*i +: 3];
+      if (digit == 3'b001 || digit == 3'b010 || digit == 3'b101 || digit == 3'b110) begin
+        magnitude = 17'(value);
+      end else if (digit == 3'b011 || digit == 3'b100) begin
+        magnitude = 17'(value) <<< 1;
+      end else begin
+        magnitude = '0;
+      end
+      // negative digits add the complement here and the one in the last row
+      row[i] = 37'(signed'(magnitude ^ {17{digit[2]}})) << (2 * i);
+      row[9][2*i] = digit[2];
+    end
+    for (int i = 0; i < 3; i++) begin
+      level1[i] = carry_save(row[3*i], row[3*i + 1], row[3*i + 2]);
+    end
+    level2[0] = carry_save(level1[0][36:0], level1[0][73:37], level1[1][36:0]);
+    level2[1] = carry_save(level1[1][73:37], level1[2][36:0], level1[2][73:37]);
+    level3 = carry_save(level2[0][36:0], level2[0][73:37], level2[1][36:0]);
+    level4 = carry_save(level3[36:0], level3[73:37], level2[1][73:37]);
+    return carry_save(level4[36:0], level4[73:37], row[9]);
+  endfunction
+
+  // nine rows to two
+  function automatic logic [73:0] reduce_nine(logic [36:0] row [9]);
+    logic [73:0] level1 [3];
+    logic [73:0] level2 [2];
+    logic [73:0] level3;
+    for (int i = 0; i < 3; i++) begin
+      level1[i] = carry_save(row[3*i], row[3*i + 1], row[3*i + 2]);
+    end
+    level2[0] = carry_save(level1[0][36:0], level1[0][73:37], level1[1][36:0]);
+    level2[1] = carry_save(level1[1][73:37], level1[2][36:0], level1[2][73:37]);
+    level3 = carry_save(level2[0][36:0], level2[0][73:37], level2[1][36:0]);
+    return carry_save(level3[36:0], level3[73:37], level2[1][73:37]);
+  endfunction
+
+  // three rows to sum (low half) and carry (high half)
+  function automatic logic [73:0] carry_save(logic [36:0] a, logic [36:0] b, logic [36:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // energy sum over the diagonal products
+  always_comb begin
+    logic [36:0] rows [9];
+    logic [73:0] reduced;
+    rows[0] = energy_clear ? 37'd0 : 37'(energy);
+    rows[1] = product_sum[0];
+    rows[2] = product_carry[0];
+    rows[3] = product_sum[2];
+    rows[4] = product_carry[2];
+    rows[5] = product_sum[5];
+    rows[6] = product_carry[5];
+    rows[7] = product_sum[9];
+    rows[8] = product_carry[9];
+    reduced = reduce_nine(rows);
+    energy_reduced_sum = reduced[36:0];
+    energy_reduced_carry = reduced[73:37];
+  end
+
+  jdm_trellis_adder #(.WIDTH(37)) u_energy_add (
+    .a(energy_reduced_sum),
+    .b(energy_reduced_carry),
+    .carry_in(1'b0),
+    .sum(energy_next)
+  );
+
+  // decoded a cycle ahead: energy_step is 2 in the cycle after it is 1
   always_ff @(posedge clk) begin
+    energy_clear <= energy_step == 4'd1;
     if (energy_step >= 4'd2) begin
-      energy <= (energy_step == 4'd2 ? 36'd0 : energy)
-              + 36'(product[0]) + 36'(product[2]) + 36'(product[5]) + 36'(product[9]);
+      energy <= energy_next[35:0];
     end
   end
 
   // rows of W times x with the rounding constant, then shifted by 18 + s
   // and saturated
+  for (genvar i = 0; i < 4; i++) begin : row_adder
+    logic [36:0] row_reduced_sum;
+    logic [36:0] row_reduced_carry;
+
+    always_comb begin
+      logic [36:0] rows [9];
+      logic [73:0] reduced;
+      rows = '{default: '0};
+      rows[0] = rounding;
+      for (int j = 0; j <= i; j++) begin
+        rows[2*j + 1] = product_sum[i * (i + 1) / 2 + j];
+        rows[2*j + 2] = product_carry[i * (i + 1) / 2 + j];
+      end
+      reduced = reduce_nine(rows);
+      row_reduced_sum = reduced[36:0];
+      row_reduced_carry = reduced[73:37];
+    end
+
+    jdm_trellis_adder #(.WIDTH(37)) u_add (
+      .a(row_reduced_sum),
+      .b(row_reduced_carry),
+      .carry_in(1'b0),
+      .sum(row_next[i])
+    );
+  end
+
+  // The shift is set long before the whitening starts, so its rounding
+  // constant can come from a register.
+  always_ff @(posedge clk) begin
+    rounding <= 37'sd1 <<< (17 + shift);
+  end
+
   always_ff @(posedge clk) begin
     if (state == WHITEN) begin
       for (int i = 0; i < 4; i++) begin
-        logic signed [36:0] sum;
-        sum = 37'sd1 <<< (17 + shift);
-        for (int j = 0; j <= i; j++) begin
-          sum = sum + 37'(product[i * (i + 1) / 2 + j]);
-        end
-        row_sum[i] <= sum;
+        row_sum[i] <= signed'(row_next[i]);
       end
     end
   end
@@ -242,12 +361,10 @@ module jdm_prewhitener (
     for (int i = 0; i < 4; i++) begin
       logic signed [36:0] shifted;
       shifted = row_sum[i] >>> (18 + shift);
-      if (shifted > 37'sd2047) begin
-        whitened[i] = 12'h7ff;
-      end else if (shifted < -37'sd2048) begin
-        whitened[i] = 12'h800;
-      end else begin
+      if (shifted[36:11] == '0 || shifted[36:11] == '1) begin
         whitened[i] = 12'(shifted);
+      end else begin
+        whitened[i] = {shifted[36], {11{~shifted[36]}}};
       end
     end
   end
@@ -305,11 +422,19 @@ module jdm_prewhitener (
     end
   end
 
+  // The squares take a local copy of each whitened tap word, as the write
+  // data register sits at the far whitened banks.
+  always_ff @(posedge clk) begin
+    if (state == WHITEN && whiten_step >= FIRST_TAP_STEP && whiten_step < FIRST_SAMPLE_STEP) begin
+      tap_word <= {whitened[3], whitened[2], whitened[1], whitened[0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     square_user_b <= whiten_step >= FIRST_TAP_STEP + 8'd6;
     if (state == WHITEN && whiten_step <= FIRST_TAP_STEP + 8'd10) begin
       for (int d = 0; d < 4; d++) begin
-        squares[d] <= square(wb_write_data[12*d +: 12]);
+        squares[d] <= square(tap_word[12*d +: 12]);
       end
     end
     if (handover) begin

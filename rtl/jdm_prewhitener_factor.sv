@@ -97,6 +97,12 @@ module jdm_prewhitener_factor (
   logic [25:0]        trace_normal;
   logic [19:0]        floor_level;
   logic [19:0]        floor_now;
+  logic [19:0]        trace_floor;
+  logic [19:0]        energy_floor;
+  logic               trace_above;
+  logic               diagonal_above_trace;
+  logic               diagonal_above_energy;
+  logic               diagonal_above;
 
   logic signed [34:0] operand_a;
   logic signed [21:0] operand_b;
@@ -120,7 +126,9 @@ module jdm_prewhitener_factor (
   logic signed [56:0] product;
   logic signed [41:0] base_value;
   logic signed [41:0] dot_value;
-  logic signed [41:0] floor_margin;
+  logic [83:0]        dot_rows;
+  logic [83:0]        margin_rows;
+  logic               margin_negative;
   logic signed [19:0] bypass;
   logic               root_start;
   logic [29:0]        root_pivot;
@@ -217,19 +225,30 @@ module jdm_prewhitener_factor (
     endcase
   endfunction
 
+  // The length of the larger value is the larger length, which needs no wide
+  // compare. A negative trace counts as length 0, as the shifted energy never is.
   function automatic logic [3:0] shift_for(logic signed [33:0] trace_value, logic [35:0] energy_value);
-    logic [33:0] larger;
+    logic [25:0] energy_scaled;
+    int trace_length;
+    int energy_length;
     int length;
-    larger = 34'(energy_value >> 10);
-    if (trace_value > signed'(larger)) begin
-      larger = trace_value;
-    end
-    length = 0;
-    for (int i = 0; i < 34; i++) begin
-      if (larger[i]) begin
-        length = i + 1;
+    energy_scaled = 26'(energy_value >> 10);
+    trace_length = 0;
+    energy_length = 0;
+    for (int i = 0; i < 33; i++) begin
+      if (trace_value[i]) begin
+        trace_length = i + 1;
       end
     end
+    for (int i = 0; i < 26; i++) begin
+      if (energy_scaled[i]) begin
+        energy_length = i + 1;
+      end
+    end
+    if (trace_value[33]) begin
+      trace_length = 0;
+    end
+    length = trace_length > energy_length ? trace_length : energy_length;
     // max(-4, floor((length - 21) / 2)) + 4
     return length > 13 ? 4'((length - 13) / 2) : 4'd0;
   endfunction
@@ -237,23 +256,41 @@ module jdm_prewhitener_factor (
   function automatic logic signed [23:0] normalize(logic signed [31:0] value, logic [3:0] code);
     logic signed [39:0] wide;
     wide = (40'(value) <<< 8) >>> (2 * code);
-    if (wide > 40'sd8388607) begin
-      return 24'sh7fffff;
-    end else if (wide < -40'sd8388608) begin
-      return -24'sh800000;
+    if (wide[39:23] == '0 || wide[39:23] == '1) begin
+      return 24'(wide);
     end
-    return 24'(wide);
+    return {wide[39], {23{~wide[39]}}};
   endfunction
 
-  always_comb begin
-    floor_now = 20'd4096;
-    if (20'(trace_normal >> 8) > floor_now) begin
-      floor_now = 20'(trace_normal >> 8);
-    end
-    if (energy_term > floor_now) begin
-      floor_now = energy_term;
-    end
-  end
+  // The floor is the largest of 4096, Tn >> 8 and the energy term. The first
+  // diagonal is compared with both candidates at once, beside the compare
+  // that picks the floor, so that the three compares are not chained.
+  assign trace_floor = 20'(trace_normal >> 8);
+  assign energy_floor = energy_term > 20'd4096 ? energy_term : 20'd4096;
+
+  jdm_trellis_msb #(.WIDTH(21)) u_trace_above (
+    .a({1'b0, energy_floor}),
+    .b(~{1'b0, trace_floor}),
+    .carry_in(1'b1),
+    .msb(trace_above)
+  );
+
+  jdm_trellis_msb #(.WIDTH(33)) u_diagonal_above_trace (
+    .a({13'd0, trace_floor}),
+    .b(~{diagonal[0][31], diagonal[0]}),
+    .carry_in(1'b1),
+    .msb(diagonal_above_trace)
+  );
+
+  jdm_trellis_msb #(.WIDTH(33)) u_diagonal_above_energy (
+    .a({13'd0, energy_floor}),
+    .b(~{diagonal[0][31], diagonal[0]}),
+    .carry_in(1'b1),
+    .msb(diagonal_above_energy)
+  );
+
+  assign floor_now = trace_above ? trace_floor : energy_floor;
+  assign diagonal_above = trace_above ? diagonal_above_trace : diagonal_above_energy;
 
   // schedule of the multiplier
   always_comb begin
@@ -435,7 +472,17 @@ module jdm_prewhitener_factor (
   endfunction
 
   // second stage
-  assign product = signed'(partial_sum + partial_carry);
+  // The sums use the prefix adder with kept carry levels. base - (sum + carry)
+  // is base + ~sum + ~carry + 2, with the two ones in the free low bit of the
+  // carry row and in the carry-in, and the floor margin takes a third one
+  // the same way. Only the sign of the margin is needed.
+  jdm_trellis_adder #(.WIDTH(57)) u_product (
+    .a(partial_sum),
+    .b(partial_carry),
+    .carry_in(1'b0),
+    .sum(product)
+  );
+
   assign bypass = saturate_20(product);
 
   always_comb begin
@@ -445,43 +492,53 @@ module jdm_prewhitener_factor (
       BASE_OFF:  base_value = 42'(off[0]) <<< 8;
       default:   base_value = '0;
     endcase
-    dot_value = base_value - signed'(partial_sum[41:0] + partial_carry[41:0]);
-    // compared with the floor in parallel rather than after the sum
-    floor_margin = base_value - signed'(42'({floor_level, 8'd0}))
-                 - signed'(partial_sum[41:0] + partial_carry[41:0]);
+    dot_rows = carry_save_42(base_value, ~partial_sum[41:0], ~partial_carry[41:0]);
+    margin_rows = carry_save_42(dot_rows[41:0], dot_rows[83:42] | 42'd1, ~42'({floor_level, 8'd0}));
   end
+
+  jdm_trellis_adder #(.WIDTH(42)) u_dot (
+    .a(dot_rows[41:0]),
+    .b(dot_rows[83:42] | 42'd1),
+    .carry_in(1'b1),
+    .sum(dot_value)
+  );
+
+  jdm_trellis_msb #(.WIDTH(42)) u_margin (
+    .a(margin_rows[41:0]),
+    .b(margin_rows[83:42] | 42'd1),
+    .carry_in(1'b1),
+    .msb(margin_negative)
+  );
+
+  function automatic logic [83:0] carry_save_42(logic [41:0] x, logic [41:0] y, logic [41:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
 
   function automatic logic signed [19:0] saturate_20(logic signed [56:0] value);
     logic signed [26:0] scaled;
     scaled = 27'(value >>> 30);
-    if (scaled > 27'sd524287) begin
-      return 20'sh7ffff;
-    end else if (scaled < -27'sd524288) begin
-      return -20'sh80000;
+    if (scaled[26:19] == '0 || scaled[26:19] == '1) begin
+      return 20'(scaled);
     end
-    return 20'(scaled);
+    return {scaled[26], {19{~scaled[26]}}};
   endfunction
 
   function automatic logic signed [17:0] saturate_18(logic signed [56:0] value);
     logic signed [26:0] scaled;
     scaled = 27'(value >>> 30);
-    if (scaled > 27'sd131071) begin
-      return 18'sh1ffff;
-    end else if (scaled < -27'sd131072) begin
-      return -18'sh20000;
+    if (scaled[26:17] == '0 || scaled[26:17] == '1) begin
+      return 18'(scaled);
     end
-    return 18'(scaled);
+    return {scaled[26], {17{~scaled[26]}}};
   endfunction
 
   // Sums are clamped to 35 bits when they are scaled. A clamped value times
   // g (at least 2^15) still saturates l and W, so no result changes.
   function automatic logic signed [34:0] clamp_35(logic signed [41:0] value);
-    if (value > 42'sh3_ffff_ffff) begin
-      return 35'sh3_ffff_ffff;
-    end else if (value < -42'sh4_0000_0000) begin
-      return -35'sh4_0000_0000;
+    if (value[41:34] == '0 || value[41:34] == '1) begin
+      return 35'(value);
     end
-    return 35'(value);
+    return {value[41], {34{~value[41]}}};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -519,9 +576,9 @@ module jdm_prewhitener_factor (
 
   always_comb begin
     if (product_write.pivot) begin
-      root_pivot = floor_margin >= 0 ? 30'(dot_value) : {2'b00, floor_level, 8'd0};
+      root_pivot = !margin_negative ? 30'(dot_value) : {2'b00, floor_level, 8'd0};
     end else begin
-      root_pivot = diagonal[0] > signed'(32'(floor_now)) ? {diagonal[0][21:0], 8'd0} : {2'b00, floor_now, 8'd0};
+      root_pivot = diagonal_above ? {diagonal[0][21:0], 8'd0} : {2'b00, floor_now, 8'd0};
     end
   end
 

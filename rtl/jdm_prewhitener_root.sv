@@ -43,6 +43,18 @@ module jdm_prewhitener_root (
   assign divisor = radicand[14:0];
   assign divisor_triple = radicand[31:15];
 
+  // The three trial subtractions set the step's critical path. They use the
+  // prefix adder with kept carry levels, which synthesis would otherwise fold
+  // into ripple chains.
+  for (genvar i = 1; i <= 3; i++) begin : trial
+    jdm_trellis_adder #(.WIDTH(23)) u_subtract (
+      .a({1'b0, shifted}),
+      .b(~{1'b0, candidate[i]}),
+      .carry_in(1'b1),
+      .sum(difference[i])
+    );
+  end
+
   always_comb begin
     if (root_mode) begin
       shifted = {remainder[17:0], radicand[31:28]};
@@ -55,9 +67,9 @@ module jdm_prewhitener_root (
       candidate[2] = 22'({divisor, 1'b0});
       candidate[3] = 22'(divisor_triple);
     end
-    for (int i = 1; i <= 3; i++) begin
-      difference[i] = {1'b0, shifted} - {1'b0, candidate[i]};
-    end
+  end
+
+  always_comb begin
     if (!difference[3][22]) begin
       digit = 2'd3;
       remainder_next = difference[3][19:0];

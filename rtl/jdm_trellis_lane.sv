@@ -1,7 +1,7 @@
 // Add-compare-select for one half-group: two states that share their four
 // predecessors. Stage A forms the clamped residuals, B the squared norms in
-// carry-save form, C the six pairwise compares of each state, and D selects
-// the survivors and reads the feedback table for their new tails. Every
+// carry-save form, C the six pairwise compares of each state and the
+// feedback of each candidate's new tail, and D selects the survivors. Every
 // stage is one cycle and the caller writes the results of D at its end.
 module jdm_trellis_lane (
   input  logic                  clk,
@@ -163,7 +163,7 @@ module jdm_trellis_lane (
 
   logic [1:0][3:0][19:0] candidate_d;
   logic [1:0][5:0]       beats_d;          // the higher candidate of the pair is smaller
-  logic [3:0][1:0]       decision_d;
+  logic [3:0][3:0][13:0] tail_feedback_d;
 
   for (genvar k = 0; k < 2; k++) begin : member_c
     logic [3:0][19:0] value_sum;
@@ -232,8 +232,22 @@ module jdm_trellis_lane (
 
   end
 
-  always_ff @(posedge clk) begin
-    decision_d <= decision_c;
+  // The new tail of candidate c = {x, y} is {x, a3 of its predecessor, y, b3
+  // of its predecessor}, the same for both members. F(tail) = -F(~tail), so
+  // a set a3 reads the complement entry. We look it up here, beside the
+  // compares, so that stage D only picks one of four.
+  for (genvar c = 0; c < 4; c++) begin : tail_lookup
+    localparam logic FLIP = c >= 2;
+
+    logic [2:0] index;
+
+    assign index = {decision_c[c][1], 1'(c % 2), decision_c[c][0]} ^ {3{FLIP}};
+
+    for (genvar d = 0; d < 4; d++) begin : dimension
+      always_ff @(posedge clk) begin
+        tail_feedback_d[c][d] <= feedback[index][d] ^ {14{~FLIP}};
+      end
+    end
   end
 
   // Stage D
@@ -241,10 +255,6 @@ module jdm_trellis_lane (
   for (genvar k = 0; k < 2; k++) begin : member_d
     logic [5:0]  beats;
     logic [3:0]  winner;
-    logic [1:0]  chosen_tail;
-    logic        flip;
-    logic [2:0]  index;
-    logic [7:0]  select;
 
     // lowest candidate wins a tie
     assign beats = beats_d[k];
@@ -255,34 +265,15 @@ module jdm_trellis_lane (
 
     always_comb begin
       new_metric[k] = '0;
-      chosen_tail = '0;
+      new_feedback[k] = '0;
       for (int c = 0; c < 4; c++) begin
         new_metric[k] = new_metric[k] | ({20{winner[c]}} & candidate_d[k][c]);
-        chosen_tail = chosen_tail | ({2{winner[c]}} & decision_d[c]);
+        new_feedback[k] = new_feedback[k] | ({56{winner[c]}} & tail_feedback_d[c]);
       end
     end
 
     assign decision[k] = {winner[2] | winner[3], winner[1] | winner[3]};
-
-    // New tail {a3, a4, b3, b4} = {x, a3 of the winner, y, b3 of the winner}.
-    // F(tail) = -F(~tail), so a set a3 reads the complement entry.
-    assign flip = decision[k][1];
-    assign index = {chosen_tail[1], decision[k][0], chosen_tail[0]} ^ {3{flip}};
-    assign select = 8'b1 << index;
-    assign new_carry[k] = ~flip;
-
-    for (genvar d = 0; d < 4; d++) begin : dimension
-      logic [13:0] entry;
-
-      always_comb begin
-        entry = '0;
-        for (int e = 0; e < 8; e++) begin
-          entry = entry | ({14{select[e]}} & feedback[e][d]);
-        end
-      end
-
-      assign new_feedback[k][d] = entry ^ {14{~flip}};
-    end
+    assign new_carry[k] = ~decision[k][1];
   end
 
 endmodule
