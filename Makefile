@@ -28,7 +28,7 @@ define run_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: synth synth-units floorplan place-global place clock-tree route-global route final image route-estimate ci-flow check-floorplan \
+.PHONY: synth synth-units floorplan place-global place clock-tree route-global route final image image-final route-estimate ci-flow check-floorplan \
 	check-floorplan-selftest clean-flow
 
 synth: $(OUT)/1_synth.v
@@ -36,6 +36,7 @@ floorplan: $(OUT)/2_floorplan.odb
 place-global: $(OUT)/3_place_global.odb
 place: $(OUT)/3_place_detail.odb $(OUT)/reports/3_place_detail.func.timing.txt
 image: $(OUT)/3_place_detail.png $(OUT)/3_place_detail.units.png
+image-final: $(OUT)/6_final.png
 
 $(OUT)/1_synth.v: $(RTL_FILES) $(RTL_EXTRA) $(SYNTH_SCRIPTS)
 	$(call run_stage,SYNTH_NETLIST=$@ SYNTH_REPORT=$(OUT)/reports/1_synth.stat.txt yosys -c flow/synth.tcl,1_synth)
@@ -54,6 +55,9 @@ $(OUT)/reports/%.func.timing.txt: $(OUT)/%.odb flow/report.tcl
 
 $(OUT)/3_place_detail.png: $(OUT)/3_place_detail.odb flow/image.tcl
 	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,image)
+
+$(OUT)/6_final.png: $(OUT)/6_final.odb flow/image.tcl
+	$(call run_stage,IMAGE_DB=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,image_final)
 
 clock-tree: $(OUT)/4_clock_tree.odb
 

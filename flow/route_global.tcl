@@ -24,8 +24,13 @@ global_route -end_incremental -congestion_report_file $report_dir/5_route_global
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# Hold buffers are placed on placement parasitics and routed together at the
+# end. On global-route parasitics every buffer rerouted its nets at once, and
+# the repair had not finished after half an hour.
 global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental -congestion_report_file $report_dir/5_route_global.repair_timing.rpt
 
