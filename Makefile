@@ -57,7 +57,7 @@ $(OUT)/3_place_detail.png: $(OUT)/3_place_detail.odb flow/image.tcl
 	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,image)
 
 $(OUT)/6_final.png: $(OUT)/6_final.odb flow/image.tcl
-	$(call run_stage,IMAGE_DB=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,image_final)
+	$(call run_stage,IMAGE_DB=$< IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,image_final)
 
 clock-tree: $(OUT)/4_clock_tree.odb
 

@@ -447,6 +447,10 @@ size is corrected to these figures, and the design is neither padded nor cut.
 Four states a cycle stays, because two miss both the carrier count and the
 latency bound.
 
+Pipelining the estimator, prewhitener and trellis lanes for the routed clock
+(run R2) raised the flat netlist to 142,547 logic cells by sign-off's count
+(buffers and tie cells aside), with 12,543 flops.
+
 Wrappers hide every cell that is not plain logic. ``jdm_sram_256x48``,
 ``jdm_sram_256x64`` and ``jdm_sram_256x32`` hold the kit's single-port macros
 (``RM_IHPSG13_1P_256x48_c2_bm_bist`` and its 64- and 32-bit siblings),
@@ -592,9 +596,11 @@ The outline is an L whose bounding box is 1.5:1. Its north-east corner, 40%
 of the width by 45% of the height, is a notch for the chip's deinterleaver
 macros. Starting utilization is 53%, counted as synthesized cell area (scan
 flops included) plus macro area over the L's core area. The floorplan script
-derives every figure from the synthesized area. With 1.90 mm2 of cells and
-0.57 mm2 of macros the L needs 4.67 mm2, so the bounding core is
-2,920 x 1,947 um, the arm 1,752 um wide and the strip 1,074 um high.
+derives every figure from the synthesized area. With 2.04 mm2 of cells (tie
+cells included) and 0.57 mm2 of macros the L needs 4.92 mm2, so the bounding
+core is 2,999.5 x 1,999.6 um, the arm 1,800 um wide and the strip 1,100 um
+high. The die adds 4.8 um on each side and 3.78 um at top and bottom, which
+gives 3,009.1 x 2,007.2 um.
 
 Macros stay in R0 or MX, because their signal pins lie on one long edge and
 their Metal4 supply pins run upright, where horizontal Metal5 straps cross

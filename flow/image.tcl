@@ -9,4 +9,6 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2} {
   lappend options -display_option [list $control false]
 }
-save_image -width 2400 {*}$options [file rootname $database].png
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "[file rootname $database].png"}]
+save_image -width $width {*}$options $image

@@ -9,8 +9,7 @@ if {![grt::have_routes]} {
   error "5_route_global.odb holds no global routes"
 }
 
-set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/5_route_detail.drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_args [list -output_drc $report_dir/5_route_detail.drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
 # Diodes need free sites, so the fill next to them goes first

@@ -3,9 +3,12 @@ Runs
 
 Every run that decided something, in order. Timing is the func mode at the
 slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% derates and
-210 ps of setup uncertainty, with ideal clocks since no tree is built yet.
-Hold is the worst hold slack at that stage, before any hold repair. Overflow
-and DRC count need a global and a detailed route, which no run has reached.
+210 ps of setup uncertainty, as the flow's own report gives it at the stage
+reached: ideal clocks up to placement, the propagated tree after it, and
+global-route parasitics at global route. Hold is the worst hold slack of the
+flow's report at that stage (both corners, ``scan_en`` free), before any hold
+repair up to placement. Sign-off's own figures are in ``signoff.csv`` and the
+records.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +93,37 @@ and DRC count need a global and a detailed route, which no run has reached.
      -
      -
      - ``c1_ci.rst``
+
+   * - R1
+     - ``a5dfaab`` RTL, ``97e8620`` flow
+     - global route, stopped in hold repair
+     - -1.20 (tree)
+     - -51.28 (tree)
+     - -0.03 (tree)
+     - 0
+     - not run
+     - 2.29
+     - ``r1_r2_first_routes.rst``
+   * - R2
+     - ``57be9b2`` RTL, ``a6e36b9`` flow
+     - global route
+     - -1.89
+     - -35.99
+     - -2.59
+     - 0
+     - see record
+     - 2.42
+     - ``r1_r2_first_routes.rst``
+   * - C3
+     - ``54550d1``
+     - ``make ci`` in a clean clone
+     - PASS
+     -
+     -
+     -
+     -
+     -
+     - ``r1_r2_first_routes.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit
