@@ -106,12 +106,12 @@ records.
      - ``r1_r2_first_routes.rst``
    * - R2
      - ``57be9b2`` RTL, ``a6e36b9`` flow
-     - global route
-     - -1.89
-     - -35.99
-     - -2.59
+     - GDS (global route: -1.89, -35.99)
+     - -2.35 (extracted)
+     - -45.75 (extracted)
+     - -2.59 (global route)
      - 0
-     - see record
+     - 0 (router)
      - 2.42
      - ``r1_r2_first_routes.rst``
    * - C3
@@ -124,6 +124,17 @@ records.
      -
      -
      - ``r1_r2_first_routes.rst``
+
+   * - F1
+     - ``57be9b2`` RTL, ``a6e36b9`` flow
+     - full ``signoff run`` on R2's GDS
+     - -2.94
+     - -111.9
+     - -3.30
+     - 0
+     - 0 (router)
+     - 2.42
+     - ``f1_full_signoff.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit
