@@ -57,6 +57,20 @@ Static drop was 0.15% on ``VDD`` and 0.12% on ``VSS`` against 3%. LVS
 compared every pin with the SRAMs as the kit's black boxes, and the router's
 checker found no marker.
 
+The project's own checks ran on the same final database and netlist.
+``make checks`` passed: every chain traced and shifted, no unknown control
+output after reset on the RTL or the netlist, starting utilization 52.95%
+(final 60.74%, fill left out) and hold buffers 1.34% of the cell area.
+``make views`` wrote every view, and its agreement check failed once, on the
+notch:
+
+.. code-block:: none
+
+   FAIL: GDS has nothing in the notch but the die boundary (189/4) ['14/0', '31/0']
+
+Those are 0.24 um slivers of pSD and NWell along the notch's vertical edge,
+from the standard cells of the last site column.
+
 Diagnosis
 ---------
 
@@ -77,6 +91,11 @@ chains, rows that stop one site short of the notch, synthesis that keeps the
 traceback's state encoding, and a repair step on the routed database
 (``repair_design`` and ``repair_timing`` on extracted parasitics, then an
 incremental route), which is also the place for the ECO.
+
+Not finished in F1: ``drc``. The kit's deck ran its extra rules in six parts,
+four at a time, about 12 to over 30 minutes each, and was still running when
+this work landed. So F1 has no verdict line, and ``--record`` wrote no
+``runs/signoff.csv``.
 
 Not run in F1: ``make signoff`` from a clean checkout (the stages ran one by
 one in a work tree of the same commits), and any ECO.

@@ -45,7 +45,7 @@ verdict is not SIGNOFF PASS, and every miss stands in `signoff/pending`.
 | Hold buffers | under 8% of cell area (after ECO) | 1.34% | met | `make checks`, R2 |
 | Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.15% VDD, 0.12% VSS | met | sign-off `ir`, F1 |
 | Routing, antennas, LVS | clean | clean | met | sign-off `routing`, `antenna`, `lvs`, F1 |
-| DRC | clean | see runs/ | open | sign-off `drc`, F1 |
+| DRC | clean | not finished in F1 | open | sign-off `drc`, F1 |
 | Nothing of the block in the notch | empty | 0.24 um of well layers along the notch edge | open | `make views` check, R2 |
 | SRAM clock advance over their read registers | about 0.5 ns | 0.43 to 0.56 ns | met | R2 clock tree |
 | Global-route overflow | none | none, 39% usage | met | R2 |
@@ -99,6 +99,10 @@ Open, each also in `signoff/pending` or the records of runs/:
 - RTL freeze is not declared. The bench passes on the routed netlist and
   coverage is met, but the runs call for two more RTL changes: the dead load
   above and an enable register for the trellis clock gate.
+- DRC. The kit's deck, with its extra rules in parts, was still running on
+  R2's GDS when this work landed, so there is no DRC result yet, and F1 did
+  not finish or write `runs/signoff.csv`. The router's checker found no
+  marker.
 - `make signoff` from a clean checkout has not been run or timed yet. F1 was
   run stage by stage in a work tree of the same commits.
 
