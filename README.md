@@ -22,8 +22,9 @@ right, and the channelizer pins are the green mark on the west edge.
 Figures come from the runs named in the last column, whose commits are in
 [runs/README.rst](runs/README.rst). The current figures are from run R2: the
 pipelined RTL of `57be9b2` with the flow of `a6e36b9`, taken to a routed GDS,
-and from the full `signoff run` on it (run F1). Nothing is signed off: the
-verdict is not SIGNOFF PASS, and every miss stands in `signoff/pending`.
+and from the full `signoff run` on it (run F1). Nothing is signed off. F1's
+DRC had not finished when this work landed, so the run gave no verdict, and
+every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
