@@ -105,7 +105,7 @@ records.
      - 2.29
      - ``r1_r2_first_routes.rst``
    * - R2
-     - ``57be9b2`` RTL, ``a6e36b9`` flow
+     - ``57be9b2`` RTL, ``e0fabd1`` flow
      - GDS (global route: -1.89, -35.99)
      - -2.35 (extracted)
      - -45.75 (extracted)
@@ -126,7 +126,7 @@ records.
      - ``r1_r2_first_routes.rst``
 
    * - F1
-     - ``57be9b2`` RTL, ``a6e36b9`` flow
+     - ``57be9b2`` RTL, ``e0fabd1`` flow
      - full ``signoff run`` on R2's GDS
      - -2.94
      - -111.9

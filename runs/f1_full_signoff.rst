@@ -2,7 +2,7 @@ F1: the full sign-off on the routed design
 ==========================================
 
 F1 ran ``signoff run signoff/fruitane_jdm.toml --record`` on the routed
-database and GDS of run R2 (RTL of ``57be9b2``, flow of ``a6e36b9``), with
+database and GDS of run R2 (RTL of ``57be9b2``, flow of ``e0fabd1``), with
 both modes at the slow, typical and fast corners, power on the sustained
 workload and the drop fed only at the 1,749 ``VDD`` and 1,682 ``VSS``
 TopMetal2 crossings of ``signoff/power_sources.toml``. The flow's own

@@ -3,8 +3,10 @@ R1 and R2: clock tree and routing of the full design
 
 Both runs took the design past placement for the first time, with the new
 stages ``clock_tree.tcl``, ``route_global.tcl``, ``route_detail.tcl`` and
-``final.tcl`` at eight threads. R1 ran on the RTL of ``a5dfaab`` and R2 on
-the pipelined RTL of ``57be9b2``, with the flow of ``a6e36b9``.
+``final.tcl``. R1 ran on the RTL of ``a5dfaab`` at eight threads. R2 ran on
+the pipelined RTL of ``57be9b2`` with the flow of ``e0fabd1``, at four
+threads up to the clock tree, eight for global routing and ten for detailed
+routing and the final stage.
 
 R1: the trial RTL
 -----------------

@@ -12,7 +12,7 @@ belongs to the chip.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run R2 (commit `57be9b2` with the flow of `a6e36b9`),
+The routed design of run R2 (commit `57be9b2` with the flow of `e0fabd1`),
 drawn by `make image-final` from `6_final.odb` with the supply straps hidden.
 The SRAMs are the pale green blocks, the notch is the dark corner at the top
 right, and the channelizer pins are the green mark on the west edge.
@@ -21,7 +21,7 @@ right, and the channelizer pins are the green mark on the west edge.
 
 Figures come from the runs named in the last column, whose commits are in
 [runs/README.rst](runs/README.rst). The current figures are from run R2: the
-pipelined RTL of `57be9b2` with the flow of `a6e36b9`, taken to a routed GDS,
+pipelined RTL of `57be9b2` with the flow of `e0fabd1`, taken to a routed GDS,
 and from the full `signoff run` on it (run F1). Nothing is signed off. F1's
 DRC had not finished when this work landed, so the run gave no verdict, and
 every miss stands in `signoff/pending`.
