@@ -179,3 +179,7 @@ C3: CI
 ``bash .ci/run`` in a fresh clone of ``54550d1``, with an empty ``HOME`` and
 ``CI=true``, passed in 18 minutes 12 seconds, coverage included (99.3% of
 lines, 98.3% of branches).
+
+The same procedure on ``7bdc6c6``, the last commit before the landing that
+touches anything but documents and the open-items list, passed in 22
+minutes, with the sign-off's DRC of F1 running beside it.
