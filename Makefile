@@ -28,7 +28,7 @@ define run_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: synth synth-units floorplan place-global place clock-tree route-global route final image image-final route-estimate ci-flow check-floorplan \
+.PHONY: synth synth-units floorplan place-global place clock-tree route-global route route-repair final image image-final route-estimate ci-flow check-floorplan \
 	check-floorplan-selftest clean-flow
 
 synth: $(OUT)/1_synth.v
@@ -66,6 +66,7 @@ $(OUT)/4_clock_tree.odb: $(OUT)/3_place_detail.odb flow/clock_tree.tcl constrain
 
 route-global: $(OUT)/5_route_global.odb
 route: $(OUT)/5_route_detail.odb
+route-repair: $(OUT)/5_route_repair.odb
 final: $(OUT)/6_final.odb $(OUT)/6_final.gds
 
 $(OUT)/5_route_global.odb: $(OUT)/4_clock_tree.odb flow/route_global.tcl $(COMMON)
@@ -74,7 +75,10 @@ $(OUT)/5_route_global.odb: $(OUT)/4_clock_tree.odb flow/route_global.tcl $(COMMO
 $(OUT)/5_route_detail.odb: $(OUT)/5_route_global.odb flow/route_detail.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,5_route_detail)
 
-$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_route_detail.odb flow/final.tcl $(COMMON)
+$(OUT)/5_route_repair.odb: $(OUT)/5_route_detail.odb flow/route_repair.tcl $(COMMON)
+	$(call run_stage,$(OPENROAD) flow/route_repair.tcl,5_route_repair)
+
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_route_repair.odb flow/final.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
 
 # GDS from the final DEF and the kit's cell and SRAM layouts. The layout tool's

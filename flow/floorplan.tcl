@@ -182,8 +182,10 @@ proc free_spans {x1 x2 y1 y2 boxes} {
 }
 set site_dbu [um $site_width]
 # The rail on the notch's lower edge would lie half in the notch, so the row
-# under that edge goes too.
-set row_boxes [concat [list [lreplace $notch 1 1 [expr {$notch_bottom - $row_height}]]] $keepouts]
+# under that edge goes too. The cells' wells reach 0.24 um past their
+# outline, so rows also stop one site short of the notch's vertical edge.
+set row_notch [list [expr {$notch_left - $site_width}] [expr {$notch_bottom - $row_height}] $die_width $die_height]
+set row_boxes [concat [list $row_notch] $keepouts]
 set row_index 0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -112,7 +112,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# Buffers every 100 um made the trellis subtree 15 levels deep across its
+# 1.8 mm; at 400 um it is 6 to 7 levels and the tree 1 ns shorter.
+set cts_buffer_distance 400
 
 # Each SRAM's clock pin leads the mean clock arrival at its read register by
 # this much, within the tolerance
@@ -124,3 +126,8 @@ set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
 # Timing repair after the tree, at both corners
 set hold_margin 0.05
+
+# Repair after detailed routing, on extracted parasitics. The margins keep
+# slews and loads clear of the limits once the changed nets are routed.
+set route_repair_slew_margin 15
+set route_repair_cap_margin 15

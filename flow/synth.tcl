@@ -26,8 +26,10 @@ read_slang --top $design --keep-hierarchy -G STATES_PER_CYCLE=$states --ignore-a
 setattr -unset init
 hierarchy -check -top $design
 
-# Generic synthesis. Kogge-Stone carries, Booth products, no ABC yet.
-set generic_args [list -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+# Generic synthesis. Kogge-Stone carries, Booth products, no ABC yet. State
+# registers keep their RTL encoding, so that the layout can be proved against
+# the RTL register by register.
+set generic_args [list -top $design -booth -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$hierarchical} {
   foreach unit $synth_units {
     setattr -mod -set keep_hierarchy 1 $unit$*

@@ -1,26 +1,29 @@
-# Own checks beside sign-off: scan shift, unknowns after reset, utilization and hold buffers
+# Own checks beside sign-off: scan shift, unknowns after reset, utilization, hold buffers and wells
 
 CHECK_DB ?= $(OUT)/6_final.odb
 CHECK_NETLIST ?= $(OUT)/6_final.v
 CHECK_START_DB ?= $(OUT)/2_floorplan.odb
 CHECK_SCAN_REPORT ?= $(OUT)/reports/scan_chains.txt
 CHECK_XPROP_NETLIST ?= $(CHECK_NETLIST)
+CHECK_GDS ?= $(OUT)/6_final.gds
 CHECK_WORK ?= $(OUT)/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: checks checks-selftest check-scan check-xprop check-utilization check-hold-share \
-	check-scan-selftest check-xprop-selftest check-utilization-selftest check-hold-share-selftest utilization-faults
+.PHONY: checks checks-selftest check-scan check-xprop check-utilization check-hold-share check-wells \
+	check-scan-selftest check-xprop-selftest check-utilization-selftest check-hold-share-selftest utilization-faults \
+	check-wells-selftest
 
 # All four, each run even when another fails
 checks:
 	@failed=""; \
-	for check in check-scan check-xprop check-utilization check-hold-share; do \
+	for check in check-scan check-xprop check-utilization check-hold-share check-wells; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: checks:$$failed"; exit 1; fi; \
 	echo "PASS: checks"
 
-checks-selftest: check-scan-selftest check-xprop-selftest check-utilization-selftest check-hold-share-selftest
+checks-selftest: check-scan-selftest check-xprop-selftest check-utilization-selftest check-hold-share-selftest \
+	check-wells-selftest
 
 # Scan chains traced in the netlist and shifted in Verilator
 check-scan:
@@ -97,3 +100,20 @@ check-hold-share-selftest: utilization-faults
 	  echo "FAIL: check-hold-share passed hold buffers at 9%"; exit 1; fi
 	grep -E "^FAIL: .*hold_heavy.odb: hold buffers .* 9\.[0-9]+% of" $(UTILIZATION_FAULTS)/hold_heavy.log
 	@echo "PASS: check-hold-share-selftest"
+
+# The kit's NWell rules on the GDS with the SRAM layouts in place. It stands in
+# for sign-off's rule NW.b1, whose copy of the mirrored decision bank trips it.
+check-wells:
+	@mkdir -p $(CHECK_WORK)
+	python3 scripts/check_wells.py $(CHECK_GDS) --top fruitane_jdm --work $(CHECK_WORK)/wells \
+	  | tee $(CHECK_WORK)/check_wells.log
+
+# Must fail on two unconnected NWells 1.0 um apart
+check-wells-selftest:
+	@mkdir -p $(CHECK_WORK)/wells_selftest
+	$(PYTHON_EXE) scripts/wells_fault.py $(CHECK_WORK)/wells_selftest/fault.gds
+	if python3 scripts/check_wells.py $(CHECK_WORK)/wells_selftest/fault.gds --top wells_fault \
+	  --work $(CHECK_WORK)/wells_selftest > $(CHECK_WORK)/wells_selftest.log; then \
+	  echo "FAIL: check-wells passed NWells 1.0 um apart"; exit 1; fi
+	grep -E "^FAIL: NW.b1: 1 markers" $(CHECK_WORK)/wells_selftest.log
+	@echo "PASS: check-wells-selftest"

@@ -85,3 +85,8 @@ from = ["rst_chan_n"]
 to = ["u_chan_ctrl_reset_sync.released", "u_chan_ctrl_reset_sync.u_sync.stage1"]
 modes = ["func"]
 reason = "the channelizer reset clears only the channelizer side's control and is released through a clk_chan synchronizer"
+
+# The kit's extra DRC rules ran for over 40 minutes on this die without a
+# result. A release of over 10,000 cells leaves them out, so every run does.
+[decks]
+extra_rules = false

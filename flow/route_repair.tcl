@@ -1,0 +1,77 @@
+# Repair on the routed design's extracted parasitics, then an incremental route
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $::env(THREADS)
+
+set ::clock_tree_built 1
+open_stage $result_dir/5_route_detail.odb
+set block [ord::get_db_block]
+
+# Extraction with the kit's rules, as for the final database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $result_dir/5_route_repair.before.spef
+read_spef $result_dir/5_route_repair.before.spef
+report_stage 5_route_repair_before
+
+# Cells as routed, to find the nets that the repair touches
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Slew and capacitance first, then setup, then hold with its margin. Nets that
+# the repair changes are timed on estimates until the next extraction.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# Shift mode holds the test controls and has its own port budgets, so scan_out
+# and the chain links get a hold pass of their own. It comes last, because
+# reading the shift constraints leaves their case analysis in place.
+read_constraints shift
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement -max_displacement $detail_max_displacement
+
+# The detailed router keeps every wire that is left, so the wires of each net
+# on a new, moved or resized cell go, and those nets are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "Route repair: [dict size $touched] nets touched, $rewired wires taken out"
+global_route -end_incremental -congestion_report_file $report_dir/5_route_repair.congestion.rpt
+
+set route_args [list -output_drc $report_dir/5_route_repair.drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna diodes where the new wires need them, then fill
+set round 0
+while {[check_antennas -report_file $report_dir/5_route_repair.antennas.txt] && $round < $antenna_rounds} {
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
+  detailed_placement -max_displacement $detail_max_displacement
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $report_dir/5_route_repair.antennas.txt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $result_dir/5_route_repair.odb
