@@ -17,9 +17,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Each clock gate moves to the middle of what it clocks, where the tree
-# builder roots its subtree. The gate is an X1 cell, and placed beside its
-# enable logic it drove a long wire to that root (0.8 ns in the trellis gate).
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# Each clock gate goes beside the buffers that its output drives, where the
+# tree builder rooted its subtree. The gate is an X1 cell, and where placement
+# had left it, it drove up to 400 um of wire to that root (0.8 to 2.3 ns).
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
   set x 0
@@ -27,19 +32,13 @@ foreach gate [$block getInsts] {
   set count 0
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
     incr count
   }
   $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
 }
-detailed_placement -max_displacement $detail_max_displacement
-
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
 # Port budgets follow the tree, so the constraints are read again now
 set ::clock_tree_built 1

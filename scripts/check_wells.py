@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc")
     report = os.path.join(args.work, "wells.lyrdb")
