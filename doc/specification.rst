@@ -597,10 +597,11 @@ of the width by 45% of the height, is a notch for the chip's deinterleaver
 macros. Starting utilization is 53%, counted as synthesized cell area (scan
 flops included) plus macro area over the L's core area. The floorplan script
 derives every figure from the synthesized area. With 2.04 mm2 of cells (tie
-cells included) and 0.57 mm2 of macros the L needs 4.92 mm2, so the bounding
-core is 2,999.5 x 1,999.6 um, the arm 1,800 um wide and the strip 1,100 um
+cells included) and 0.57 mm2 of macros the L needs 4.94 mm2, so the bounding
+core is 3,005.3 x 2,003.4 um, the arm 1,803.4 um wide and the strip 1,103.8 um
 high. The die adds 4.8 um on each side and 3.78 um at top and bottom, which
-gives 3,009.1 x 2,007.2 um.
+gives 3,014.9 x 2,011.0 um. Rows stop one site short of the notch's vertical
+edge, because the cells' wells reach 0.24 um beyond their outline.
 
 Macros stay in R0 or MX, because their signal pins lie on one long edge and
 their Metal4 supply pins run upright, where horizontal Metal5 straps cross
@@ -647,3 +648,27 @@ TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the
 chip. Nothing of the block, cell, wire or supply, lies in the notch. Static
 drop is held to 3% of the supply on ``VDD`` and on ``VSS``, fed only where the
 chip's TopMetal2 straps cross the TopMetal1 pins.
+
+Frozen revision
+---------------
+
+The RTL of the base revision is frozen at commit ``57be9b2``. Its coverage
+and the bench on the synthesized and routed netlists passed there (sign-off
+runs C3 and F1, the bench by ``gatesim`` on both netlists). The frozen
+outline is the one above, from the floorplan of run R3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Bounding core
+     - 3,005.28 x 2,003.40 um
+   * - Die
+     - 3,014.88 x 2,010.96 um, 6,062,803 um2
+   * - L core area
+     - 4,939,483 um2
+   * - Starting utilization, measured
+     - 52.77%
+
+Later RTL changes need a reason from a report, a review or a failing test.

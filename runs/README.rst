@@ -135,6 +135,46 @@ records.
      - 0 (router)
      - 2.42
      - ``f1_full_signoff.rst``
+   * - R3
+     - ``57be9b2`` RTL, ``cdf2c37`` flow
+     - repair after routing, stopped in its incremental global route
+     - -4.75 (extracted, before repair)
+     - -164.0 (extracted, before repair)
+     - -5.18 (global route)
+     - 0
+     - 0 (router)
+     - 2.36
+     - ``r3_clock_tree_rework.rst``
+   * - R3b
+     - ``57be9b2`` RTL, ``631435a`` flow
+     - GDS from the detailed route (global route: -6.45, -80.06)
+     - -13.32 (extracted)
+     - -208.68 (extracted)
+     - -3.57 (global route)
+     - 0
+     - 0 (router)
+     - 2.38
+     - ``r3_clock_tree_rework.rst``
+   * - F2
+     - ``57be9b2`` RTL, ``631435a`` flow
+     - full ``signoff run --record`` on R3b's GDS
+     - -15.51
+     - -438.7
+     - -3.46
+     - 0
+     - NW.b1 (1, sign-off's copy)
+     - 2.38
+     - ``f2_full_signoff.rst``
+   * - C4
+     - ``60666d6``
+     - ``make ci`` in a clean clone
+     - PASS
+     -
+     -
+     -
+     -
+     -
+     - ``f2_full_signoff.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

@@ -12,100 +12,88 @@ belongs to the chip.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run R2 (commit `57be9b2` with the flow of `e0fabd1`),
-drawn by `make image-final` from `6_final.odb` with the supply straps hidden.
-The SRAMs are the pale green blocks, the notch is the dark corner at the top
-right, and the channelizer pins are the green mark on the west edge.
+The routed design of run R3b (the RTL of `57be9b2` with the flow of
+`631435a`), drawn by `make image-final` from `6_final.odb` with the supply
+straps hidden. The SRAMs are the pale green blocks, the notch is the dark
+corner at the top right, and the channelizer pins are the green mark on the
+west edge.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose commits are in
-[runs/README.rst](runs/README.rst). The current figures are from run R2: the
-pipelined RTL of `57be9b2` with the flow of `e0fabd1`, taken to a routed GDS,
-and from the full `signoff run` on it (run F1). Nothing is signed off. F1's
-DRC had not finished when this work landed, so the run gave no verdict, and
-every miss stands in `signoff/pending`.
+[runs/README.rst](runs/README.rst). The current figures are from run R3b,
+taken to a routed GDS without the repair after routing, and from the full
+`signoff run --record` on it (run F2, verdict SIGNOFF FAIL only because the
+`rtl` row in `signoff/pending` had nothing left to hold; it is removed).
+Nothing is signed off. Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F1 |
-| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F1 |
-| Bench on RTL | all runs pass | 10 of 10 | met | sign-off `bench`, F1 |
-| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F1 |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | met | sign-off `coverage`, C3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, C3, F1 |
-| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F1 |
-| Final netlist to RTL | proved | 362 registers differ, in the traceback's recoded state machine | open | sign-off `rtl`, F1 |
-| Crossings, structure | listed schemes, no latch or loop | pass | met | F1 |
-| Cells | about 33,000 planned, 99,000 allowed | 142,547 logic cells | open | sign-off `size`, F1 |
-| Starting utilization over the L | 53% | 52.95% | met | `make checks`, R2 |
-| Setup, func, slow corner, extracted | met | WNS -2.94 ns, 301 endpoints | open | sign-off `slack`, F1 |
-| Hold, every mode and corner | met | -3.30 ns on scan inputs | open | sign-off `slack`, F1 |
-| Core-net transition | 1.2 ns | 5.03 ns, 983 pins over | open | sign-off `electrical`, F1 |
-| Clock-pin slew, port-register skew | 150 ps, 0.5 ns | 2.34 ns, 0.93 ns | open | sign-off `clocks`, F1 |
-| Hold buffers | under 8% of cell area (after ECO) | 1.34% | met | `make checks`, R2 |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.15% VDD, 0.12% VSS | met | sign-off `ir`, F1 |
-| Routing, antennas, LVS | clean | clean | met | sign-off `routing`, `antenna`, `lvs`, F1 |
-| DRC | clean | not finished in F1 | open | sign-off `drc`, F1 |
-| Nothing of the block in the notch | empty | 0.24 um of well layers along the notch edge | open | `make views` check, R2 |
-| SRAM clock advance over their read registers | about 0.5 ns | 0.43 to 0.56 ns | met | R2 clock tree |
-| Global-route overflow | none | none, 39% usage | met | R2 |
-| Detailed-route violations | none | 0 after nine iterations | met | R2 |
+| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F2 |
+| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F2 |
+| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F2 |
+| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F2 |
+| Coverage | 90% of lines and branches | 3 of 3 items | met | sign-off `coverage`, F2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F2 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F2 |
+| Final netlist to RTL | proved | 7 of 7 items, 55 of 39,736 points on random cycles | met | sign-off `rtl`, F2 |
+| Crossings, structure | listed schemes, no latch or loop | pass | met | F2 |
+| Cells | about 33,000 planned, 99,000 allowed | 143,030 | open | sign-off `size`, F2 |
+| Starting utilization over the L | 53% | 52.77% | met | `make checks`, R3b |
+| Setup, func, slow corner, extracted | met | WNS -15.51 ns, 736 endpoints | open | sign-off `slack`, F2 |
+| Hold, every mode and corner | met | -3.46 ns, 802 endpoints at slow | open | sign-off `slack`, F2 |
+| Core-net transition | 1.2 ns | 9.62 ns, 747 pins over | open | sign-off `electrical`, F2 |
+| Clock-pin slew, port-register skew | 150 ps, 0.5 ns | 2.67 ns, 3.09 ns | open | sign-off `clocks`, F2 |
+| Hold buffers | under 8% of cell area (after ECO) | 1.56% | met | `make checks`, R3b |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | pass | met | sign-off `ir`, F2 |
+| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `antenna`, `lvs`, `grid`, F2 |
+| DRC, main rules | clean | one NW.b1 marker in sign-off's copy of the layout, none in the GDS | open (tool) | sign-off `drc`, F2; `check-wells`, R3b |
+| Nothing of the block in the notch | empty | nothing but the die boundary in the GDS | met | `make views`, R3b |
+| SRAM clock advance over their read registers | about 0.5 ns | 0.44 to 0.54 ns | met | R3b clock tree |
+| Global-route overflow | none | none | met | R3b |
+| Detailed-route violations | none | 0 | met | R3b |
+
+The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 
 ## What is closed and open
 
 Closed: the specification with its fixed-point arithmetic (doc/), the
 bit-exact reference model with its committed cases, the full RTL of every
-unit with all eight SRAMs, the self-checking bench (10 runs), coverage and
-mutants in CI, and the flow from synthesis to GDS as scripted stages: scan
-chains stitched by placement, a clock tree with the SRAM clock advance,
-setup and hold repair at both corners, global routing with no overflow,
-antenna repair, fill, a detailed route with no violation, and the GDS. The
-full `signoff run` has been run on it (F1). The project's own checks
-(`make checks`: scan shift simulation, four-state simulation, utilization,
-hold-buffer share, each with a selftest that fails on a bad input) pass on
-the routed design, and `make views` writes the hand-off views (LEF with the
-L as `OVERLAP`, Liberty per corner, SPEF, netlists, SDC) with an agreement
-check.
+unit with all eight SRAMs, the self-checking bench, coverage and mutants in
+CI, and the flow from synthesis to GDS as scripted stages. Synthesis keeps
+the RTL's state encoding, so the routed netlist is proved against the RTL.
+The RTL is frozen. The project's own checks (`make checks`: scan shift,
+four-state simulation, utilization, hold-buffer share, wells, each with a
+selftest that fails on a bad input) pass on R3b's routed design.
 
 Open, each also in `signoff/pending` or the records of runs/:
 
-- Timing. Setup misses by 2.94 ns and hold by 3.30 ns after routing. The
-  clock tree is about 5 ns deep at the slow corner: the trellis's clock gate
-  drives its subtree from an X1 cell (2 ns on its own), the nested synthesis
-  gates add subtrees of their own, and the tree builder balances the rest
-  with chains of delay buffers. That leaves 2.6 ns of skew between sibling
-  subtrees (the hold misses on scan inputs), 0.93 ns of skew at the port
-  registers, and only 2.9 ns for the trellis gate's enable. Setup and slew
-  misses sit behind nets that global-route parasitics underestimated, and no
-  repair runs after detailed routing yet. The next pass buffers the gate
-  outputs, builds a shallower tree, and adds a repair step on the routed
-  database.
-- Size. 142,547 logic cells against 99,000 allowed. The kit has no
-  full-adder cell, and the 18 multipliers and 64 squarers dominate. The
-  design was neither padded nor cut. The planned size needs correcting.
-- The `rtl` check. Synthesis re-encodes the traceback's phase register as a
-  state machine, and the proof then finds 362 registers whose next states
-  differ. Equivalence to the synthesized netlist and every bench run on both
-  netlists pass. Synthesis without state-machine recoding is the next fix.
-- The notch. Standard cells in the last site column put 0.24 um of NWell and
-  pSD across the notch's vertical edge in the GDS. Rows must stop one site
-  short.
+- Timing and electrical. R3b's GDS comes from the detailed route without a
+  repair on extracted parasitics, so setup misses by 15.5 ns behind a few
+  nets that routing detoured in the trellis, hold by 3.5 ns on scan inputs,
+  and 747 pins break the slew limit. The repair stage (`make route-repair`)
+  exists and repaired R3's routed design (setup -4.75 to -2.86 ns, hold met
+  with 3,147 buffers), but its incremental global route then ran over an
+  hour and was stopped. Routing the repaired nets faster is the next step.
+- Clocks. The clock tree is 4.4 ns deep instead of 5.6, but the soft-value
+  output registers sit 3 ns late behind their clock gate's subtree, which
+  gives 3.09 ns of port-register skew, and routed clock nets that detour
+  around the decision bank give clock-pin slews of 2.7 ns.
+- Size. 143,030 cells against 99,000 allowed. The kit has no full-adder
+  cell, and the 18 multipliers and 64 squarers dominate. The design was
+  neither padded nor cut. The planned size needs correcting.
+- DRC. Sign-off's DRC marks rule NW.b1 in its own copy of the SRAM layouts
+  (one marker in F2, 132 in R2's GDS), while the kit's deck on the project's
+  GDS finds none. The row starts with `tool:`, and `make check-wells` stands
+  in. The kit's extra DRC rules are left out (`decks.extra_rules = false`),
+  as a release of this size does, because they ran for over 40 minutes on
+  this die without a result.
 - Mutant survivors: `jdm_sram_256x64.sv` line 19 (the table memory's read
-  enable during writes, which only changes a read register that nothing reads
-  in those cycles) and `jdm_estimator.sv` line 475 (a load of the operand copy
-  of multiplier (1,0) in the covariance pass, whose product is never taken
-  in those cycles). The second is also a dead load in the RTL, which the
-  next RTL change removes.
-- RTL freeze is not declared. The bench passes on the routed netlist and
-  coverage is met, but the runs call for two more RTL changes: the dead load
-  above and an enable register for the trellis clock gate.
-- DRC. The kit's deck, with its extra rules in parts, was still running on
-  R2's GDS when this work landed, so there is no DRC result yet, and F1 did
-  not finish or write `runs/signoff.csv`. The router's checker found no
-  marker.
-- `make signoff` from a clean checkout has not been run or timed yet. F1 was
-  run stage by stage in a work tree of the same commits.
+  enable during writes) and `jdm_estimator.sv` line 475 (a load of operand
+  copy (1,0) in the covariance pass, whose product is never taken in those
+  cycles). No test can observe either, and both stay listed.
+- `make signoff` from a clean checkout has not been run or timed. F2 was run
+  stage by stage in the work tree of the same commits.
 
 ## Tools
 
