@@ -17,10 +17,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Obstruction awareness is off. With it, the tree builder put the leaf
+# buffers of registers between the upper decision bank and the notch on the
+# notch's lower edge or on the die's top edge, up to 250 um from their sinks,
+# and their routed nets detoured up to 15 times their span (R3b). Without it,
+# the legalizer moves the few buffers that land on a macro by 80 um at most.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -no_obstruction_aware
 
 # Each clock gate goes beside the buffers that its output drives, where the
 # tree builder rooted its subtree. The gate is an X1 cell, and where placement

@@ -27,13 +27,30 @@ global_route -start_incremental
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+report_stage 5_route_repair_changes
 
 # Shift mode holds the test controls and has its own port budgets, so scan_out
 # and the chain links get a hold pass of their own. It comes last, because
 # reading the shift constraints leaves their case analysis in place.
 read_constraints shift
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# Only new and resized cells are legalized. On R3 every cell was free to move,
+# 179,000 of them shifted by 0.7 um on average to make room for the hold
+# buffers, and the incremental route of their 13,274 nets did not finish in an
+# hour. Unchanged cells are locked for the legalizer and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 1] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement -max_displacement $detail_max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # The detailed router keeps every wire that is left, so the wires of each net
 # on a new, moved or resized cell go, and those nets are routed again.
@@ -56,7 +73,9 @@ dict for {name net} $touched {
   }
 }
 puts "Route repair: [dict size $touched] nets touched, $rewired wires taken out"
-global_route -end_incremental -congestion_report_file $report_dir/5_route_repair.congestion.rpt
+global_route -end_incremental -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $report_dir/5_route_repair.congestion.rpt -verbose
+write_db $result_dir/5_route_repair_global.odb
 
 set route_args [list -output_drc $report_dir/5_route_repair.drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args

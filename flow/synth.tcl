@@ -44,6 +44,16 @@ yosys rename -wire t:*DFF*
 
 # Clock gates for large register groups with a load enable. The test enable is
 # tied low by the pass and then joined to scan_en.
+#
+# The output skid buffer is left ungated. Its load enable comes from
+# m_axis_tready in the same cycle, which a gate's latch needs before the
+# clock's rising edge (R3b: 1.6 ns short at global route), and a gate ahead of
+# the port registers clocked them 3 ns after the other port registers.
+if {$hierarchical} {
+  dffunmap -ce-only jdm_output_buffer
+} else {
+  dffunmap -ce-only $design/c:m_axis_t* $design/c:u_output_buffer.*
+}
 clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_registers
 if {!$hierarchical} {
   yosys cd $design
