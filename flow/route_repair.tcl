@@ -11,6 +11,11 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $result_dir/5_route_repair.before.spef
+
+# Placement estimates first, so that the nets which the repair changes are
+# timed on them instead of bare pins. The extracted values then replace them
+# on every routed net.
+estimate_parasitics -placement
 read_spef $result_dir/5_route_repair.before.spef
 report_stage 5_route_repair_before
 
@@ -20,8 +25,7 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Slew and capacitance first, then setup, then hold with its margin. Nets that
-# the repair changes are timed on estimates until the next extraction.
+# Slew and capacitance first, then setup, then hold with its margin
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
