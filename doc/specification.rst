@@ -476,8 +476,10 @@ decision bank during the right half, where the trellis's write wins and
 Clock gates. The estimator, prewhitener, trellis and traceback each run on a
 gated clock whose enable is the unit's ``busy`` output or its start request.
 A unit with ``busy`` low holds all its registers until the next start.
-Synthesis adds gates for large register groups with a load enable. Every
-gate's test enable is ``scan_en``.
+Synthesis adds gates for large register groups with a load enable, except in
+the output skid buffer, whose load enable follows ``m_axis_tready`` in the
+same cycle and would reach a gate's latch too late. Every gate's test enable
+is ``scan_en``.
 
 Hand-overs
 ----------

@@ -68,6 +68,18 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+# The detailed router reads back its own off-grid access to the SRAM pins as
+# non-orthogonal wires (DRT-1010) and stops, so the nets on SRAM pins are
+# routed again too. They keep their global-route guides.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
 set rewired 0
 dict for {name net} $touched {
   set wire [$net getWire]
