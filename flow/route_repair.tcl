@@ -69,9 +69,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The detailed router reads back its own off-grid access to the SRAM pins as
-# non-orthogonal wires (DRT-1010) and stops, so the nets on SRAM pins are
-# routed again too. They keep their global-route guides.
+# The detailed router misreads the extended end points of its own wires to
+# SRAM pins and ports as non-orthogonal wires (DRT-1010) and stops. Only nets
+# on those pins have such end points (2,208 in R3b), so they are routed again
+# too, on their global-route guides.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -79,6 +80,11 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  dict set touched [$net getName] $net
 }
 set rewired 0
 dict for {name net} $touched {
