@@ -12,6 +12,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $result_dir/5_route_repair.before.spef
 
+# Fill goes and the incremental route opens before any parasitics are set,
+# because the repair refuses parasitics that an edit has made stale (EST-0104).
+remove_fillers
+global_route -start_incremental
+
 # Placement estimates first, so that the nets which the repair changes are
 # timed on them instead of bare pins. The extracted values then replace them
 # on every routed net.
@@ -26,8 +31,6 @@ foreach inst [$block getInsts] {
 }
 
 # Slew and capacitance first, then setup, then hold with its margin
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
