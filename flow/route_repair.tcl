@@ -33,7 +33,10 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, then setup, then hold with its margin
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold buffers may not break setup here. With that allowed, R4's 103 hold
+# buffers sat on drivers shared with the trellis's setup paths and took WNS
+# from -1.75 to -4.78 ns.
+repair_timing -hold -hold_margin $hold_margin
 report_stage 5_route_repair_changes
 
 # Shift mode holds the test controls and has its own port budgets, so scan_out
