@@ -656,8 +656,11 @@ Frozen revision
 
 The RTL of the base revision is frozen at commit ``57be9b2``. Its coverage
 and the bench on the synthesized and routed netlists passed there (sign-off
-runs C3 and F1, the bench by ``gatesim`` on both netlists). The frozen
-outline is the one above, from the floorplan of run R3.
+runs C3 and F1, the bench by ``gatesim`` on both netlists). The outline
+follows the synthesized area. It was first frozen from the floorplan of run
+R3 (bounding core 3,005.28 x 2,003.40 um, 52.77%). Synthesis then left the
+output skid buffer ungated, its cell area changed, and the outline below,
+from the floorplan of run R4, replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -665,12 +668,12 @@ outline is the one above, from the floorplan of run R3.
    * - Figure
      - Value
    * - Bounding core
-     - 3,005.28 x 2,003.40 um
+     - 2,999.52 x 1,999.62 um
    * - Die
-     - 3,014.88 x 2,010.96 um, 6,062,803 um2
+     - 3,009.12 x 2,007.18 um, 6,039,845 um2
    * - L core area
-     - 4,939,483 um2
+     - 4,918,764 um2
    * - Starting utilization, measured
-     - 52.77%
+     - 52.96% (2,036,290 um2 of cells and 568,738 um2 of macros)
 
 Later RTL changes need a reason from a report, a review or a failing test.

@@ -175,6 +175,46 @@ records.
      -
      -
      - ``f2_full_signoff.rst``
+   * - R3c
+     - ``2d59a37`` repair stage on R3b's routed design
+     - repair and incremental route; detailed route stopped (1.2 million violations)
+     - -11.26 (after repair, estimated)
+     - -2,061.5
+     - 0.05 (after repair)
+     - 0
+     - not reached
+     - 2.52
+     - ``r4_clock_obstructions_and_repair.rst``
+   * - R4
+     - ``2d59a37``, repair stage of ``f0ecf4c``
+     - ``make signoff`` in a clean clone; stopped in the repair stage's detailed route
+     - -2.08 (detailed route, extracted)
+     - -49.66
+     - -1.47 (detailed route)
+     - 0
+     - 0 (router)
+     - 2.36
+     - ``r4_clock_obstructions_and_repair.rst``
+   * - R4b
+     - ``6c0a99f`` repair stage on R4's routed design
+     - repair only, stopped before its route
+     - -1.75 (after repair, estimated)
+     - -105.0
+     - -0.84
+     - 
+     - not reached
+     - 
+     - ``r4_clock_obstructions_and_repair.rst``
+   * - F3
+     - ``2d59a37`` flow, 1.6d of the command
+     - full ``signoff run --record`` on R4's detailed route
+     - -2.76
+     - -163.3
+     - -1.68
+     - 0
+     - NW.b1 (132, sign-off's copy)
+     - 2.36
+     - ``r4_clock_obstructions_and_repair.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

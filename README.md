@@ -12,79 +12,94 @@ belongs to the chip.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run R3b (the RTL of `57be9b2` with the flow of
-`631435a`), drawn by `make image-final` from `6_final.odb` with the supply
-straps hidden. The SRAMs are the pale green blocks, the notch is the dark
-corner at the top right, and the channelizer pins are the green mark on the
-west edge.
+The routed design of run R4 (the RTL of `57be9b2` with the flow of
+`2d59a37`, built by `make signoff` in a clean clone), drawn by `make
+image-final` from its final database with the supply straps hidden. That
+database comes from R4's detailed route without the repair stage, which
+stopped (see the open items). The SRAMs are the pale green blocks, the notch
+is the dark corner at the top right, and the channelizer pins are the green
+mark on the west edge.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose commits are in
-[runs/README.rst](runs/README.rst). The current figures are from run R3b,
-taken to a routed GDS without the repair after routing, and from the full
-`signoff run --record` on it (run F2, verdict SIGNOFF FAIL only because the
-`rtl` row in `signoff/pending` had nothing left to hold; it is removed).
-Nothing is signed off. Every miss stands in `signoff/pending`.
+[runs/README.rst](runs/README.rst). The current figures are from run R4 and
+from the full `signoff run --record` on its detailed route (run F3, 1.6d of
+the command). Nothing is signed off. Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F2 |
-| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F2 |
-| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F2 |
-| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F2 |
-| Coverage | 90% of lines and branches | 3 of 3 items | met | sign-off `coverage`, F2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F2 |
-| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F2 |
-| Final netlist to RTL | proved | 7 of 7 items, 55 of 39,736 points on random cycles | met | sign-off `rtl`, F2 |
-| Crossings, structure | listed schemes, no latch or loop | pass | met | F2 |
-| Cells | about 33,000 planned, 99,000 allowed | 143,030 | open | sign-off `size`, F2 |
-| Starting utilization over the L | 53% | 52.77% | met | `make checks`, R3b |
-| Setup, func, slow corner, extracted | met | WNS -15.51 ns, 736 endpoints | open | sign-off `slack`, F2 |
-| Hold, every mode and corner | met | -3.46 ns, 802 endpoints at slow | open | sign-off `slack`, F2 |
-| Core-net transition | 1.2 ns | 9.62 ns, 747 pins over | open | sign-off `electrical`, F2 |
-| Clock-pin slew, port-register skew | 150 ps, 0.5 ns | 2.67 ns, 3.09 ns | open | sign-off `clocks`, F2 |
-| Hold buffers | under 8% of cell area (after ECO) | 1.56% | met | `make checks`, R3b |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | pass | met | sign-off `ir`, F2 |
-| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `antenna`, `lvs`, `grid`, F2 |
-| DRC, main rules | clean | one NW.b1 marker in sign-off's copy of the layout, none in the GDS | open (tool) | sign-off `drc`, F2; `check-wells`, R3b |
-| Nothing of the block in the notch | empty | nothing but the die boundary in the GDS | met | `make views`, R3b |
-| SRAM clock advance over their read registers | about 0.5 ns | 0.44 to 0.54 ns | met | R3b clock tree |
-| Global-route overflow | none | none | met | R3b |
-| Detailed-route violations | none | 0 | met | R3b |
+| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F3 |
+| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F3 |
+| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F3 |
+| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F3 |
+| Coverage | 90% of lines and branches | 3 of 3 items | met | sign-off `coverage`, F3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F3 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F3 |
+| Final netlist to RTL | proved | 7 of 7 items, 55 of 39,691 points on random cycles | met | sign-off `rtl`, F3 |
+| Crossings, structure | listed schemes, no latch or loop | pass | met | F3 |
+| Cells | about 33,000 planned, 99,000 allowed | 142,820 | open | sign-off `size`, F3 |
+| Starting utilization over the L | 53% | 52.96% | met | `make checks`, R4 |
+| Setup, func, slow corner, extracted | met | WNS -2.76 ns, 462 endpoints | open | sign-off `slack`, F3 |
+| Soft-value output budgets | 2.5 ns | met | met | sign-off `slack`, F3 |
+| Hold, every mode and corner | met | -1.68 ns at slow (717 endpoints), -1.30 ns at fast | open | sign-off `slack`, F3 |
+| Minimum pulse width | met | met | met | sign-off `slack`, F3 |
+| Core-net transition | 1.2 ns | 6.69 ns, 848 pins over | open | sign-off `electrical`, F3 |
+| Port-register skew | 0.5 ns | met | met | sign-off `clocks`, F3 |
+| Clock-pin slew | 150 ps | 1.04 ns on 25 pins | open | sign-off `clocks`, F3 |
+| Hold buffers | under 8% of cell area (after ECO) | 1.12% | met | `make checks`, R4 |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.08% on VDD, 0.05% on VSS | met | sign-off `ir`, F3 |
+| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `antenna`, `lvs`, `grid`, F3 |
+| DRC, main rules | clean | 132 NW.b1 markers along the mirrored decision bank in sign-off's copy of the layout | open (tool) | sign-off `drc`, F3; `check-wells`, R4 |
+| Nothing of the block in the notch | empty | empty | met | `make check-floorplan`, R4 |
+| SRAM clock advance over their read registers | about 0.5 ns | 0.42 to 0.55 ns | met | R4 clock tree |
+| Global-route overflow | none | none | met | R4 |
+| Detailed-route violations | none | 0 | met | R4 |
+| `make signoff` from a clean checkout | runs to the end | stops in the repair stage | open | R4 |
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
+The outline follows the synthesized area, and R4's floorplan replaced the one
+first frozen (bounding core 2,999.52 x 1,999.62 um).
 
 ## What is closed and open
 
 Closed: the specification with its fixed-point arithmetic (doc/), the
 bit-exact reference model with its committed cases, the full RTL of every
 unit with all eight SRAMs, the self-checking bench, coverage and mutants in
-CI, and the flow from synthesis to GDS as scripted stages. Synthesis keeps
-the RTL's state encoding, so the routed netlist is proved against the RTL.
-The RTL is frozen. The project's own checks (`make checks`: scan shift,
-four-state simulation, utilization, hold-buffer share, wells, each with a
-selftest that fails on a bad input) pass on R3b's routed design.
+CI, and the flow from synthesis through detailed routing as scripted stages,
+which `make signoff` ran in a clean clone (R4). Synthesis keeps the RTL's
+state encoding, so the routed netlist is proved against the RTL. The RTL is
+frozen. The project's own checks (`make checks`: scan shift, four-state
+simulation, utilization, hold-buffer share, wells, each with a selftest that
+fails on a bad input) pass on R4's final database, and `make
+check-floorplan` passes on its placement.
 
 Open, each also in `signoff/pending` or the records of runs/:
 
-- Timing and electrical. R3b's GDS comes from the detailed route without a
-  repair on extracted parasitics, so setup misses by 15.5 ns behind a few
-  nets that routing detoured in the trellis, hold by 3.5 ns on scan inputs,
-  and 747 pins break the slew limit. The repair stage (`make route-repair`)
-  exists and repaired R3's routed design (setup -4.75 to -2.86 ns, hold met
-  with 3,147 buffers), but its incremental global route then ran over an
-  hour and was stopped. Routing the repaired nets faster is the next step.
-- Clocks. The clock tree is 4.4 ns deep instead of 5.6, but the soft-value
-  output registers sit 3 ns late behind their clock gate's subtree, which
-  gives 3.09 ns of port-register skew, and routed clock nets that detour
-  around the decision bank give clock-pin slews of 2.7 ns.
-- Size. 143,030 cells against 99,000 allowed. The kit has no full-adder
+- The repair after routing. The stage repairs slews, loads, setup and hold
+  on extracted parasitics, and its incremental global route now finishes in
+  minutes. But the detailed router, reading the routed design in a new
+  session, starts from over a million violations and does not converge
+  (R3c, R4). `make signoff` stops there. The repair is to move into the
+  detailed-route stage's own session. Until then the final database is the
+  detailed route without repair, which explains the slew, capacitance and
+  most of the setup figures.
+- Hold. Scan inputs of trellis registers miss hold by up to 1.7 ns. Some
+  clock nets still detour up to 9 times their span, and each miss has not
+  yet been traced to its clock path. The repair mends most of them (R4b:
+  -0.84 ns left) once its changes can be routed.
+- Clock fanout. Twenty clock buffers at the roots of gated subtrees drive 32
+  loads, over the kit's limit of 8, and 25 clock pins see up to 1.04 ns of
+  slew at the typical corner.
+- Size. 142,820 cells against 99,000 allowed. The kit has no full-adder
   cell, and the 18 multipliers and 64 squarers dominate. The design was
   neither padded nor cut. The planned size needs correcting.
-- DRC. Sign-off's DRC marks rule NW.b1 in its own copy of the SRAM layouts
-  (one marker in F2, 132 in R2's GDS), while the kit's deck on the project's
-  GDS finds none. The row starts with `tool:`, and `make check-wells` stands
+- DRC. Sign-off's DRC marks rule NW.b1 in its own copy of the layout, in
+  which the SRAMs are black boxes: 132 markers along the lower edge of the
+  mirrored `u_decision1` in F3 (one beside `u_burst_buf1` in F2, retried
+  with version 1.6d of the command on R3b's GDS with the same marker). The
+  kit's deck on the project's GDS with the real SRAM layouts finds none on
+  R2, R3b or R4. The row starts with `tool:`, and `make check-wells` stands
   in. The kit's extra DRC rules are left out (`decks.extra_rules = false`),
   as a release of this size does, because they ran for over 40 minutes on
   this die without a result.
@@ -92,8 +107,6 @@ Open, each also in `signoff/pending` or the records of runs/:
   enable during writes) and `jdm_estimator.sv` line 475 (a load of operand
   copy (1,0) in the covariance pass, whose product is never taken in those
   cycles). No test can observe either, and both stay listed.
-- `make signoff` from a clean checkout has not been run or timed. F2 was run
-  stage by stage in the work tree of the same commits.
 
 ## Tools
 
