@@ -215,6 +215,16 @@ records.
      - NW.b1 (132, sign-off's copy)
      - 2.36
      - ``r4_clock_obstructions_and_repair.rst``
+   * - C5
+     - ``6c2df70``
+     - ``.ci/run`` in a clean clone with an empty HOME, 22 minutes
+     - PASS
+     -
+     -
+     -
+     -
+     -
+     - ``r4_clock_obstructions_and_repair.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

@@ -249,3 +249,11 @@ exists for, and they stay until it can be routed. The 20 clock buffers with
 now notes that its DRC and LVS treat the SRAMs as black boxes, and its
 NW.b1 markers (132) lie again along the mirrored 256x32 bank's edge, as in
 R2.
+
+C5: CI in a clean clone
+-----------------------
+
+``.ci/run`` on ``6c2df70`` in a fresh clone with an empty HOME passed in 22
+minutes, two over the 20 that CI aims at. The bench run with coverage and
+mutants took 6.5 minutes, synthesis 342 s, and global placement most of the
+rest.
