@@ -215,6 +215,16 @@ records.
      - NW.b1 (132, sign-off's copy)
      - 2.36
      - ``r4_clock_obstructions_and_repair.rst``
+   * - R5
+     - ``6c0a99f``, detailed route and repair in one session (scratch script)
+     - repair's detailed route converging (28,030 then 6,084 violations), not finished
+     - -1.75 (after repair, estimated)
+     - -105.0
+     - -0.84
+     - 0
+     - not reached
+     -
+     - ``r4_clock_obstructions_and_repair.rst``
    * - C5
      - ``6c2df70``
      - ``.ci/run`` in a clean clone with an empty HOME, 22 minutes

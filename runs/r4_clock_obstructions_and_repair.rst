@@ -257,3 +257,24 @@ C5: CI in a clean clone
 minutes, two over the 20 that CI aims at. The bench run with coverage and
 mutants took 6.5 minutes, synthesis 342 s, and global placement most of the
 rest.
+
+R5: the repair in the detailed-route session
+--------------------------------------------
+
+R5 tests the next step on R4's global route: a scratch script that runs the
+detailed-route stage and then the repair stage's steps in the same session
+(flow of ``6c0a99f``, eight threads). The detailed route and its antenna
+rounds repeated R4 exactly (40,246 violations in the first iteration, none
+at the end). The repair repeated R4b (setup -1.75 ns, 109 and 63 hold
+buffers, 10,731 nets touched, 7,981 rerouted). The detailed router then
+started from what it had in memory:
+
+.. code-block:: none
+
+   repair's detailed route, iteration 0   28,030 violations   (R4, new session: 1,374,121)
+   repair's detailed route, iteration 1    6,084 violations   (R4, new session: 1,358,474)
+
+It converges like a full route. The run was still going when the session
+ended its work on it, so it has no final figures, and the flow itself is not
+changed yet: moving the repair into the detailed-route stage is the next
+commit, once a run has gone through to a final database with it.
