@@ -1,4 +1,4 @@
-R3c and R4: clock buffers off their sinks, the repair stage, a clean build
+R3c to R5: clock buffers off their sinks, the repair stage, a clean build
 =========================================================================
 
 F2 left setup at -15.5 ns, hold at -3.5 ns, 747 slews over the limit, clock
