@@ -274,7 +274,9 @@ started from what it had in memory:
    repair's detailed route, iteration 0   28,030 violations   (R4, new session: 1,374,121)
    repair's detailed route, iteration 1    6,084 violations   (R4, new session: 1,358,474)
 
-It converges like a full route. The run was still going when the session
-ended its work on it, so it has no final figures, and the flow itself is not
+It converges like a full route: 5,094, 194, 43 and 28 violations in the next
+iterations, then one for 22 iterations, then none. Its first antenna round
+then found 70 nets to mend (R4's own detailed route: 27), and the run was
+still in those rounds when work on it ended, so it has no final figures, and the flow itself is not
 changed yet: moving the repair into the detailed-route stage is the next
 commit, once a run has gone through to a final database with it.
