@@ -81,8 +81,8 @@ Open, each also in `signoff/pending` or the records of runs/:
   minutes. But the detailed router, reading the routed design in a new
   session, starts from over a million violations and does not converge
   (R3c, R4). `make signoff` stops there. In the detailed-route stage's own
-  session the same repair's route starts from 28,030 violations and falls
-  to 6,084 in its next iteration (R5, not finished), so the repair is to
+  session the same repair's route starts from 28,030 violations and
+  reaches none (R5, stopped in its antenna rounds), so the repair is to
   move into that stage. Until then the final database is the
   detailed route without repair, which explains the slew, capacitance and
   most of the setup figures.
