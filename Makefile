@@ -72,11 +72,9 @@ final: $(OUT)/6_final.odb $(OUT)/6_final.gds
 $(OUT)/5_route_global.odb: $(OUT)/4_clock_tree.odb flow/route_global.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/route_global.tcl,5_route_global)
 
-$(OUT)/5_route_detail.odb: $(OUT)/5_route_global.odb flow/route_detail.tcl $(COMMON)
+# The repair runs in the detailed route's session, so one stage writes both
+$(OUT)/5_route_detail.odb $(OUT)/5_route_repair.odb &: $(OUT)/5_route_global.odb flow/route_detail.tcl flow/route_repair.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,5_route_detail)
-
-$(OUT)/5_route_repair.odb: $(OUT)/5_route_detail.odb flow/route_repair.tcl $(COMMON)
-	$(call run_stage,$(OPENROAD) flow/route_repair.tcl,5_route_repair)
 
 $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_route_repair.odb flow/final.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
@@ -168,7 +166,7 @@ power-sources: $(OUT)/6_final.odb scripts/power_sources.tcl
 	  { echo "signoff/power_sources.toml is out of date: copy $(OUT)/power_sources.toml"; exit 1; }
 
 signoff-run: $(OUT)/6_final.odb $(OUT)/6_final.gds power-sources
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out build/signoff/full
 
 signoff: signoff-run checks check-floorplan
 

@@ -1,4 +1,5 @@
-# Detailed route, with another antenna round where the routed wires need it
+# Detailed route, with another antenna round where the routed wires need it,
+# then the repair in the same session
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $::env(THREADS)
@@ -26,3 +27,5 @@ while {[check_antennas -report_file $report_dir/5_route_detail.antennas.txt] && 
 check_antennas -report_file $report_dir/5_route_detail.antennas.txt
 
 write_db $result_dir/5_route_detail.odb
+
+source flow/route_repair.tcl

@@ -1,10 +1,7 @@
-# Repair on the routed design's extracted parasitics, then an incremental route
-source flow/settings.tcl
-source flow/common.tcl
-set_thread_count $::env(THREADS)
-
-set ::clock_tree_built 1
-open_stage $result_dir/5_route_detail.odb
+# Repair on the routed design's extracted parasitics, then an incremental route.
+# Sourced by route_detail.tcl: the detailed router must keep its own copy of
+# the routed design from that stage. Reading the routed database in a new
+# session, it found over a million violations and did not converge.
 set block [ord::get_db_block]
 
 # Extraction with the kit's rules, as for the final database

@@ -135,7 +135,7 @@ database. `.ci/run` installs what it needs and calls it.
 | `make ci` | the CI checks above |
 | `make synth` | flat synthesis to `build/flow/1_synth.v` |
 | `make place` | floorplan, global and detailed placement, with timing reports |
-| `make clock-tree`, `make route-global`, `make route`, `make route-repair`, `make final` | the later stages, each saving its database; `final` also writes the GDS |
+| `make clock-tree`, `make route-global`, `make route`, `make final` | the later stages, each saving its database; `route` also runs the repair after routing in the same session, and `final` writes the GDS |
 | `make signoff` | the whole flow, `signoff run` on the result, and the own checks |
 | `make checks`, `make checks-selftest` | scan shift, four-state, utilization, hold-buffer and well checks, and their selftests |
 | `make views` | hand-off views into `build/flow/views` |
