@@ -22,10 +22,17 @@ foreach inst [$block getInsts] {
 # notch's lower edge or on the die's top edge, up to 250 um from their sinks,
 # and their routed nets detoured up to 15 times their span (R3b). Without it,
 # the legalizer moves the few buffers that land on a macro by 80 um at most.
+#
+# Branch points get buffers too. With buffers only every 400 um, the root of
+# a small gated subtree drove all its leaf buffers over bare wire, up to 32 of
+# them against the fanout limit of 8. The registers' clock arrivals spread
+# over 1.26 ns then, and over 0.64 ns with buffers at branch points.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -no_obstruction_aware
+  -distance_between_buffers $cts_buffer_distance \
+  -branching_point_buffers_distance $cts_branch_buffer_distance \
+  -repair_clock_nets -no_obstruction_aware
 
 # Each clock gate goes beside the buffers that its output drives, where the
 # tree builder rooted its subtree. The gate is an X1 cell, and where placement

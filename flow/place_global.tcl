@@ -5,7 +5,14 @@ set_thread_count $::env(THREADS)
 
 open_stage $result_dir/2_floorplan.odb
 
-global_placement -density $place_density -timing_driven
+# Routability-driven as well: placed for timing alone, the trellis rooms
+# left the global router short of tracks, and it sent local nets of the
+# path-metric adders round them for up to 3 mm (R6). The placer sees the same
+# layer adjustments as the router.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -density $place_density -timing_driven -routability_driven
 source flow/scan_chains.tcl
 global_connect
 

@@ -12,6 +12,7 @@ foreach {layer adjustment} $route_adjustments {
 # The route must be free of overflow, so congestion stops the stage
 pin_access
 global_route -congestion_iterations $route_congestion_iterations \
+  -critical_nets_percentage $route_critical_nets \
   -congestion_report_file $report_dir/5_route_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_route_global_before_repair

@@ -61,8 +61,10 @@ set macro_south_gap 49.52
 
 # The lower decision bank stops short of the notch's vertical edge. Flush with
 # it, the bank walled the arm off from the strip under the notch, and global
-# routing took nets from one to the other round the bank's west end.
-set notch_corner_channel 60.0
+# routing took nets from one to the other round the bank's west end. A 60 um
+# slot was still too narrow: the nets with the longest detours in R6, clock
+# nets among them, all started in it.
+set notch_corner_channel 120.0
 
 # Pins
 set pin_south_margin 4.0
@@ -77,11 +79,16 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set global_route_adjustment 0.3
 
-# Global routing for the detailed router. Metal2 and Metal3 carried most of
-# the demand in the route estimate (46% and 48%, Metal4 and Metal5 under 17%),
-# so they keep more room free, which the detailed router needs to close.
-set route_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# Global routing for the detailed router. Metal2 and Metal3 carry most of the
+# demand, so they keep more room free, which the detailed router needs to
+# close. At 0.6 and 0.45 the global router needed 28 extra rounds to clear
+# its overflow and sent 379 nets over five times their span round the trellis
+# rooms, and setup read -9 ns before repair (R6). At 0.45 and 0.35 it needed
+# 18, and setup read -4.9 ns.
+set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set route_congestion_iterations 50
+# Nets on the worst paths keep their way through congestion
+set route_critical_nets 10
 set antenna_cell sg13g2_antennanp
 set antenna_ratio_margin 30
 set antenna_rounds 3
@@ -115,6 +122,7 @@ set cts_cluster_diameter 60
 # Buffers every 100 um made the trellis subtree 15 levels deep across its
 # 1.8 mm; at 400 um it is 6 to 7 levels and the tree 1 ns shorter.
 set cts_buffer_distance 400
+set cts_branch_buffer_distance 100
 
 # Each SRAM's clock pin leads the mean clock arrival at its read register by
 # this much, within the tolerance
