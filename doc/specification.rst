@@ -635,6 +635,10 @@ macro sides stand at least 40 um apart.
      - facing ``u_burst_buf0`` across the ingest's room
      - R0, pins south
 
+``u_decision1`` stops 120 um short of the notch's vertical edge. Nets from
+the strip reach the traceback's room through that slot, and at 60 um the
+global router sent many of them round the bank instead.
+
 The ingest sits between the burst buffers with its pins low on the west edge.
 The estimator sits between the tables, the traceback between the decision
 banks along the notch's vertical edge, where the soft values leave. The

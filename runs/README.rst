@@ -235,6 +235,36 @@ records.
      -
      -
      - ``r4_clock_obstructions_and_repair.rst``
+   * - R6
+     - ``3bf7f97``
+     - ``make signoff THREADS=8`` in a clean clone, to the end in 4 hours 59 minutes
+     - -1.18 (global route); -2.53 (detailed route, extracted); -0.32 (after repair, estimated)
+     - -20.79; -55.58; -6.37
+     - -0.47 (after repair)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 2.43
+     - ``r6_route_stage_and_detours.rst``
+   * - F4
+     - ``3bf7f97``, 1.6d of the command
+     - full ``signoff run --record`` within R6
+     - -1.45
+     - -105.7
+     - -0.099 (fast)
+     - 0
+     - NW.b1 (133, sign-off's copy)
+     - 2.43
+     - ``r6_route_stage_and_detours.rst``
+   * - Y
+     - ``d5a7f44`` (R6's synthesis)
+     - global route; detailed route started, not finished
+     - -0.22 (global route)
+     - -3.57
+     - -1.27 (global route)
+     - 0
+     - not reached
+     -
+     - ``r6_route_stage_and_detours.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

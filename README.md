@@ -12,50 +12,51 @@ belongs to the chip.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run R4 (the RTL of `57be9b2` with the flow of
-`2d59a37`, built by `make signoff` in a clean clone), drawn by `make
-image-final` from its final database with the supply straps hidden. That
-database comes from R4's detailed route without the repair stage, which
-stopped (see the open items). The SRAMs are the pale green blocks, the notch
-is the dark corner at the top right, and the channelizer pins are the green
-mark on the west edge.
+The routed design of run R6 (the RTL of `57be9b2` with the flow of
+`3bf7f97`, built by `make signoff` in a clean clone), drawn by `make
+image-final` from its final database with the supply straps hidden. The
+SRAMs are the pale green blocks, the notch is the dark corner at the top
+right, and the channelizer pins are the green mark on the west edge.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose commits are in
-[runs/README.rst](runs/README.rst). The current figures are from run R4 and
-from the full `signoff run --record` on its detailed route (run F3, 1.6d of
-the command). Nothing is signed off. Every miss stands in `signoff/pending`.
+[runs/README.rst](runs/README.rst). The current figures are from run R6,
+which is `make signoff` from a clean checkout of `3bf7f97`, and from the
+`signoff run --record` within it (run F4, 1.6d of the command). Nothing is
+signed off. Every miss stands in `signoff/pending`. The flow at the head of
+main (`d5a7f44` and later) changes placement, clock tree and global route
+and has been run through global route only (run Y).
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F3 |
-| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F3 |
-| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F3 |
-| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F3 |
-| Coverage | 90% of lines and branches | 3 of 3 items | met | sign-off `coverage`, F3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F3 |
-| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F3 |
-| Final netlist to RTL | proved | 7 of 7 items, 55 of 39,691 points on random cycles | met | sign-off `rtl`, F3 |
-| Crossings, structure | listed schemes, no latch or loop | pass | met | F3 |
-| Cells | about 33,000 planned, 99,000 allowed | 142,820 | open | sign-off `size`, F3 |
-| Starting utilization over the L | 53% | 52.96% | met | `make checks`, R4 |
-| Setup, func, slow corner, extracted | met | WNS -2.76 ns, 462 endpoints | open | sign-off `slack`, F3 |
-| Soft-value output budgets | 2.5 ns | met | met | sign-off `slack`, F3 |
-| Hold, every mode and corner | met | -1.68 ns at slow (717 endpoints), -1.30 ns at fast | open | sign-off `slack`, F3 |
-| Minimum pulse width | met | met | met | sign-off `slack`, F3 |
-| Core-net transition | 1.2 ns | 6.69 ns, 848 pins over | open | sign-off `electrical`, F3 |
-| Port-register skew | 0.5 ns | met | met | sign-off `clocks`, F3 |
-| Clock-pin slew | 150 ps | 1.04 ns on 25 pins | open | sign-off `clocks`, F3 |
-| Hold buffers | under 8% of cell area (after ECO) | 1.12% | met | `make checks`, R4 |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.08% on VDD, 0.05% on VSS | met | sign-off `ir`, F3 |
-| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `antenna`, `lvs`, `grid`, F3 |
-| DRC, main rules | clean | 132 NW.b1 markers along the mirrored decision bank in sign-off's copy of the layout | open (tool) | sign-off `drc`, F3; `check-wells`, R4 |
-| Nothing of the block in the notch | empty | empty | met | `make check-floorplan`, R4 |
-| SRAM clock advance over their read registers | about 0.5 ns | 0.42 to 0.55 ns | met | R4 clock tree |
-| Global-route overflow | none | none | met | R4 |
-| Detailed-route violations | none | 0 | met | R4 |
-| `make signoff` from a clean checkout | runs to the end | stops in the repair stage | open | R4 |
+| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F4 |
+| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F4 |
+| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F4 |
+| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F4 |
+| Coverage | 90% of lines and branches | 3 of 3 items | met | sign-off `coverage`, F4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F4 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F4 |
+| Final netlist to RTL | proved | 7 of 7 items, 55 of 39,691 points on random cycles | met | sign-off `rtl`, F4 |
+| Crossings, structure | listed schemes, no latch or loop | pass | met | F4 |
+| Cells | about 33,000 planned, 99,000 allowed | 142,820 | open | sign-off `size`, F4 |
+| Starting utilization over the L | 53% | 52.96% | met | `make checks`, R6 |
+| Setup, func, slow corner, extracted | met | WNS -1.45 ns, 482 endpoints (TNS -105.7 ns) | open | sign-off `slack`, F4 |
+| Soft-value output budgets | 2.5 ns | met | met | sign-off `slack`, F4 |
+| Hold, every mode and corner | met | -0.075 ns at slow (9 endpoints), -0.099 ns at fast (51) | open | sign-off `slack`, F4 |
+| Minimum pulse width | met | met | met | sign-off `slack`, F4 |
+| Core-net transition | 1.2 ns | 3.34 ns, 217 pins over | open | sign-off `electrical`, F4 |
+| Port-register skew | 0.5 ns | met | met | sign-off `clocks`, F4 |
+| Clock-pin slew | 150 ps | 1.16 ns on 27 pins | open | sign-off `clocks`, F4 |
+| Hold buffers | under 8% of cell area (after ECO) | 3.29% | met | `make checks`, R6 |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.08% (0.98 mV), worst rail | met | sign-off `ir`, F4 |
+| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `antenna`, `lvs`, `grid`, F4 |
+| DRC, main rules | clean | 133 NW.b1 markers along the mirrored decision bank in sign-off's copy of the layout | open (tool) | sign-off `drc`, F4; `check-wells`, R6 |
+| Nothing of the block in the notch | empty | empty | met | `make check-floorplan`, R6 |
+| SRAM clock advance over their read registers | about 0.5 ns | 0.43 to 0.56 ns | met | R6 clock tree |
+| Global-route overflow | none | none | met | R6 |
+| Detailed-route violations | none | 0 | met | R6 |
+| `make signoff` from a clean checkout | runs to the end | runs to the end in 4 hours 59 minutes | met | R6 |
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 The outline follows the synthesized area, and R4's floorplan replaced the one
@@ -66,42 +67,43 @@ first frozen (bounding core 2,999.52 x 1,999.62 um).
 Closed: the specification with its fixed-point arithmetic (doc/), the
 bit-exact reference model with its committed cases, the full RTL of every
 unit with all eight SRAMs, the self-checking bench, coverage and mutants in
-CI, and the flow from synthesis through detailed routing as scripted stages,
-which `make signoff` ran in a clean clone (R4). Synthesis keeps the RTL's
-state encoding, so the routed netlist is proved against the RTL. The RTL is
+CI, and the flow from synthesis to GDS as scripted stages, with the repair
+after routing in the route stage's own session. `make signoff` ran from a
+clean checkout to the end in 4 hours 59 minutes (R6), through the sign-off
+command (F4) and the project's own checks. Synthesis keeps the RTL's state
+encoding, so the routed netlist is proved against the RTL. The RTL is
 frozen. The project's own checks (`make checks`: scan shift, four-state
 simulation, utilization, hold-buffer share, wells, each with a selftest that
-fails on a bad input) pass on R4's final database, and `make
-check-floorplan` passes on its placement.
+fails on a bad input) and `make check-floorplan` pass on R6.
 
 Open, each also in `signoff/pending` or the records of runs/:
 
-- The repair after routing. The stage repairs slews, loads, setup and hold
-  on extracted parasitics, and its incremental global route now finishes in
-  minutes. But the detailed router, reading the routed design in a new
-  session, starts from over a million violations and does not converge
-  (R3c, R4). `make signoff` stops there. In the detailed-route stage's own
-  session the same repair's route starts from 28,030 violations and
-  reaches none (R5, stopped in its antenna rounds), so the repair is to
-  move into that stage. Until then the final database is the
-  detailed route without repair, which explains the slew, capacitance and
-  most of the setup figures.
-- Hold. Scan inputs of trellis registers miss hold by up to 1.7 ns. Some
-  clock nets still detour up to 9 times their span, and each miss has not
-  yet been traced to its clock path. The repair mends most of them (R4b:
-  -0.84 ns left) once its changes can be routed.
-- Clock fanout. Twenty clock buffers at the roots of gated subtrees drive 32
-  loads, over the kit's limit of 8, and 25 clock pins see up to 1.04 ns of
-  slew at the typical corner.
+- Setup. -1.45 ns on 482 endpoints in the trellis's path-metric adders
+  (F4). R6's global router sent local nets and clock trunks there round
+  congested rooms, up to 32 times their span, and repair after routing
+  cannot take that back. The flow at the head of main adds
+  routability-driven placement, a wider slot beside `u_decision1`, looser
+  route adjustments and buffers at clock branch points. At global route
+  that gave -0.22 ns instead of -1.18 ns (run Y), but it has not been
+  routed in detail or signed off.
+- Hold. -0.075 ns at slow (9 endpoints) and -0.099 ns at fast (51), on scan
+  inputs (F4). The repair after routing may not break setup, so it left
+  them. Not traced yet.
+- Slews, loads and clock fanout. 217 pins over the 1.2 ns limit (worst
+  3.34 ns), 5 loads over the limit, and 21 clock buffers at the roots of
+  gated subtrees with 16 or 32 loads (F4). With buffers at clock branch
+  points, no clock net is over a fanout of 8 at the tree (run Y).
+- Clock-pin slew. 27 trellis registers see up to 1.16 ns at the typical
+  corner (F4), not traced to their nets.
 - Size. 142,820 cells against 99,000 allowed. The kit has no full-adder
   cell, and the 18 multipliers and 64 squarers dominate. The design was
   neither padded nor cut. The planned size needs correcting.
 - DRC. Sign-off's DRC marks rule NW.b1 in its own copy of the layout, in
-  which the SRAMs are black boxes: 132 markers along the lower edge of the
-  mirrored `u_decision1` in F3 (one beside `u_burst_buf1` in F2, retried
+  which the SRAMs are black boxes: 133 markers along the lower edge of the
+  mirrored `u_decision1` in F4 (132 in F3, one beside `u_burst_buf1` in F2, retried
   with version 1.6d of the command on R3b's GDS with the same marker). The
   kit's deck on the project's GDS with the real SRAM layouts finds none on
-  R2, R3b or R4. The row starts with `tool:`, and `make check-wells` stands
+  R2, R3b, R4 or R6. The row starts with `tool:`, and `make check-wells` stands
   in. The kit's extra DRC rules are left out (`decks.extra_rules = false`),
   as a release of this size does, because they ran for over 40 minutes on
   this die without a result.
