@@ -255,6 +255,16 @@ records.
      - NW.b1 (133, sign-off's copy)
      - 2.43
      - ``r6_route_stage_and_detours.rst``
+   * - C6
+     - ``9506375``
+     - ``.ci/run`` in a clean clone with an empty HOME, 26 minutes
+     - PASS
+     -
+     -
+     -
+     -
+     -
+     - ``r6_route_stage_and_detours.rst``
    * - Y
      - ``d5a7f44`` (R6's synthesis)
      - global route; detailed route started, not finished

@@ -198,12 +198,24 @@ stays to be seen.
 
 The flow of ``d5a7f44`` carries Y's changes. Y's detailed route was started
 on its global route at six threads, next to R6's sign-off, and had not
-finished when this record was written. So the flow at the head of main has
+finished when this record was written. Its first detailed route converged
+(51,939, 20,722, 19,231 and 539 violations, then one violation for a dozen
+iterations, then none) and its antenna rounds had begun (45 nets, then 3). So the flow at the head of main has
 been run through global route only, and the figures that the README gives
 as measured are R6's and F4's.
 
+C6: CI on the head
+------------------
+
+``.ci/run`` on ``9506375`` in a fresh clone with an empty HOME passed in 26
+minutes (1,557 s), six over the 20 that CI aims at and four over C5.
+Synthesis took 359 s and global placement, now routability-driven, 560 s
+at four threads (C5: most of the rest of 22 minutes). Y's detailed route
+ran beside it on six threads, so part of the difference is load.
+
 What was not done
 -----------------
+
 
 - Y is not routed in detail or signed off.
 - The 51 hold misses at the fast corner, the 217 slews (the worst on
@@ -211,5 +223,6 @@ What was not done
   were not traced.
 - The clock-pin slews of 1.16 ns at the typical corner (27 trellis
   registers) were not traced to their nets.
+- CI's time was not brought back under 20 minutes.
 - The route stage's 2 hours 54 minutes are mostly its two detailed routes and six
   antenna rounds. Nothing was done to shorten it.
