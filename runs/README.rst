@@ -415,6 +415,26 @@ records.
      - 0 after the antenna rounds
      -
      - ``m1_m3_macro_detours.rst``
+   * - M4
+     - F7's routed database before its route repair, rebuffer chains removed and routed again (``39f97b3``), three threads
+     - incremental route
+     - -0.994 (F7's scaled extraction, before the route)
+     - -8.52
+     -
+     -
+     - 0
+     -
+     - ``f8_full_signoff.rst``
+   * - F8
+     - ``39f97b3``
+     - ``make signoff`` from a clean clone, 12 threads; SIGNOFF FAIL on routing, lvs (one short) and clocks (a stale pending row only); open slack, electrical
+     - -1.908 (sign-off)
+     - -94.49
+     - -0.012 (fast)
+     - 0
+     - clean, one Metal5 short in the routing and LVS checks
+     - 2.41
+     - ``f8_full_signoff.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

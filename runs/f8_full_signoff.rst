@@ -1,0 +1,203 @@
+F8: make signoff from a clean clone of 39f97b3
+==============================================
+
+F8 ran ``make signoff THREADS=12`` in a clean clone of ``39f97b3``. It is the
+first full run of the changes from the record of M1 to M3: leaf buffers for
+clock sinks beyond a macro, stream taps grouped by place, removal of rebuffer
+chains after each setup repair, and a route repair that reads the extraction
+per corner and repairs along the routed wires. Nothing else ran beside it
+except the small probes named below, at three threads or fewer.
+
+The stages took 5 + 0.5 + 8 + 8 + 30 + 17 minutes to global route, 2 h 21 min
+for the route stage with its repair, and 5.5 minutes for the final stage and
+GDS. The tree stage took half of F7's time, because the stream taps fell
+from 35 to 19.
+
+Results
+-------
+
+.. code-block:: none
+
+   SIGNOFF FAIL fruitane_jdm (not signed off): 24 passed; failed: routing, lvs,
+   clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+The clocks check failed only on its pending row. Every clock item passed,
+and the command asked for the row to go (``nothing fails under the pending
+row fruitane_jdm:clocks: remove the row``). ``runs/signoff.csv`` comes from
+this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - F7 (``ce0050e``)
+     - F8 (``39f97b3``)
+   * - Setup, func, slow
+     - -0.550 ns, 75 endpoints, TNS -14.53 ns
+     - -1.908 ns, 98 endpoints, TNS -94.49 ns
+   * - Worst setup path
+     - ``est_bank`` to ``u_estimator.operand_dim[0][5]``
+     - ``u_estimator.operand_dim[2][5]`` to ``u_estimator.partial_sum[150]``
+   * - Hold, fast
+     - -0.025 ns on 8 (func), shift met
+     - -0.012 ns on 2 in each mode
+   * - Slews over 1.2 ns, slow
+     - 118, worst 4.35 ns
+     - 30, worst 2.18 ns
+   * - Loads over their limit
+     - 2
+     - 2 (``hold47244/X`` 336 fF, ``hold47225/X`` 308 fF)
+   * - Clock-pin slew, typical
+     - 433.7 ps on 19 pins
+     - 80.3 ps, met
+   * - Port-register skew, slow
+     - met
+     - 0.410 ns, met
+   * - Routing and LVS
+     - pass
+     - one Metal5 short, VDD with ``net36016``
+   * - DRC, antennas, grid
+     - pass
+     - pass
+   * - Static drop, worst rail
+     - 3.56 mV (0.30%)
+     - 2.06 mV (0.17%)
+   * - Hold buffers
+     - 0.60% of cell area (882)
+     - 0.82% (1,218)
+   * - Cell area
+     - 2.40 mm2
+     - 2.41 mm2
+
+Flow figures by stage (func, slow, the flow's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - F7
+     - F8
+   * - Clock tree
+     - -0.50 ns
+     - -0.15 ns
+   * - Global route, after repair
+     - -0.58 ns
+     - -0.11 ns, TNS -3.34 ns
+   * - Detailed route, before route repair
+     - -0.66 ns (one nominal extraction)
+     - -0.68 ns, TNS -16.79 ns (per corner)
+   * - Route repair, before its incremental route
+     - -0.17 ns
+     - 0.00 ns
+   * - Final, extracted
+     - -0.25 ns (nominal), sign-off -0.55 ns
+     - -1.91 ns, as sign-off
+
+The bench, gate-level runs, coverage (99.28% of lines, 98.30% of branches),
+mutants (29 of 30, 19 of 20, survivors 17 and 106 as before), equivalence,
+the RTL proof (0 differences in 64 random runs of 20,000 cycles), crossings,
+size (142,815 cells), DRC, antennas, grid, drop and goals passed. The own
+checks that had finished when this record was written passed: scan shift
+through all eight chains, the four-state check, utilization (60.62% over the
+L after routing) and the hold-buffer share.
+
+Cause of the setup miss and of most slews
+-----------------------------------------
+
+Everything up to the route repair improved on F7, and the repair itself
+closed setup in the flow's figures. The miss comes from the repair's hold
+pass. It found 449 endpoints under the margin (worst -0.861 ns) and added 613
+``sg13g2_dlygate4sd3_1`` cells, numbered from ``hold47190`` on in the final
+netlist, although its summary line reads ``Inserted 46 hold buffers``. A few
+of them sit on the estimator's operand nets, where the operand registers
+stand south of ``u_pinv1`` and the multiplier rows that they feed stand north
+of it, in the estimator room. The worst path in the sign-off report:
+
+.. code-block:: none
+
+   5.323 ^ u_estimator.operand_dim[2][5]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_2)
+   5.752 ^ u_estimator.operand_dim[2][5]$_DFFE_PP_/Q
+   7.790 ^ hold47244/X (sg13g2_dlygate4sd3_1)   fanout 10, 0.336 pF, slew 2.120
+   8.948 v _328859_/Y (sg13g2_inv_1)
+   9.926 v hold47361/X (sg13g2_dlygate4sd3_1)
+   ...
+  13.664 v u_estimator.partial_sum[150]$_DFF_P_/D
+  -1.908   slack (VIOLATED)
+
+The register stands at y = 1,323 um and its loads at y = 1,701 to 1,735 um.
+``u_pinv1`` lies between them, from y = 1,505.8 to 1,624.6 um and x = 4.8 to
+789.3 um. The hold cell was placed at y = 1,496.9 um, just under the macro,
+and its net of two loads (``_328859_``, ``place39059``) went round the
+macro's east end, out to x = 791.7 um, with about 1,390 um of wire for a
+span of about 240 um. The router then needed eight antenna diodes on it, which
+are the other loads of its fanout of 10. At the time of the repair that net
+was timed on the placement estimate, which takes the straight line across
+the macro, so neither the hold pass nor the setup check after it saw the
+detour. Four such hold cells carry 23 of the 30 slew violations, both load
+violations and the worst setup paths. The other slews are three inputs of the
+estimator's leaf clock buffers (``clkbuf_leaf_40``, ``_46``, ``_48``, 1.49 ns
+at slow, on a tree net routed round the same macro) and four ``u_decision1``
+``A_DIN`` pins against their own 0.595 ns limit.
+
+A replay of the route repair on F8's routed database, with the same
+extraction and three threads, made 616 new cells in its hold pass (615 of them
+delay cells) and read +0.007 ns after
+its hold pass on the extraction and the placement estimate. The same
+netlist read -1.41 ns on placement estimates alone. So the estimate of the
+new nets, not the repair's margin, decides what the hold pass may do here.
+
+Cause of the short
+------------------
+
+.. code-block:: none
+
+   fail shorts: 1 shorts: VDD to net36016 on Metal5 at 149.660 1623.840 um
+
+A probe that compares the net's routed shapes with the supply's special
+wires found one overlap: a wrong-way Metal5 segment of ``net36016`` from
+(149.56, 1620.26) to (149.76, 1625.50) um that crosses the VDD strap along the
+north edge of ``u_pinv1`` (y = 1,622.84 to 1,624.84 um). The driver
+``place36016`` stands south of the macro and the net's loads north of it. The
+same probe on ``5_route_detail.odb``, written before the route repair, finds
+no overlap on the net, so the segment was made by the route repair's
+incremental route or its antenna rounds (61, then 2, then 1 violation). The
+router reported 0 violations after each of them, and sign-off's DRC passes,
+since the two shapes merge. Only the routing and LVS checks see it.
+
+What F8 shows
+-------------
+
+- The clock tree is closed. No clock pin is over 150 ps, and the port skew
+  stays met. Sinks beyond a macro on their own leaf buffer did what M1 and
+  M3 predicted at global route.
+- Chain removal and the per-corner extraction brought the routed design to
+  -0.68 ns before the route repair, and the repair to 0.00 ns before its
+  incremental route.
+- The operand registers on the far side of ``u_pinv1`` are the remaining
+  cause. Any cell that the route repair adds on their nets is timed across
+  the macro and routed round it. The route repair needs a check on the
+  routed wires after its own incremental route, or those registers must
+  stand in the estimator room.
+- The router can leave a short against a supply strap at a macro edge
+  without counting it. Why it did so here is not yet known.
+
+Chain removal on a routed database (M4)
+---------------------------------------
+
+Before F8 reached its route stage, ``remove_buffer_chains`` was run on F7's
+``5_route_detail.odb`` with the extraction of F7's route repair, followed by
+the incremental global and detailed route, at three threads. It removed 33
+rebuffer cells. The two joined nets lost their wires, the router began at
+2,020 violations and ended at 0, and no net was left without a wire. WNS
+stayed at -0.994 ns (those chains were not on F7's worst path at that stage),
+TNS went from -8.889 to -8.519 ns. This was the one untried piece of the
+head's route repair, and it works.
+
+Not run or not finished
+-----------------------
+
+The wells check, check-floorplan and the base views were still running in
+the base lane, and the after-ECO lane had reached the end of its script (844
+cells added, 157 resized, none moved), when this record was written. Their
+results are not in it.

@@ -12,55 +12,47 @@ belongs to the chip.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run F6 (`make signoff` in a clean clone of `9af9c6a`),
+The routed design of run F8 (`make signoff` in a clean clone of `39f97b3`),
 drawn by `make image-final` from its final database with the supply straps
 hidden. The SRAMs are the pale green blocks, the notch is the dark corner at
 the top right, and the channelizer pins are the green mark on the west edge.
 
 ## Targets and results
 
-The current figures are from run F7: `make signoff THREADS=12` from a clean
-clone of `ce0050e` (F6's flow with scan chains ordered by clock gate and the
-decoder stream registers on taps at the mean clock arrival). Its base
-sign-off was killed by the out-of-memory killer while trial routes ran beside
-it, and the same `signoff run --record` (version 1.6d of the command) was run
-again by hand on the same database. Its verdict is SIGNOFF OPEN: 26 checks
-passed, DRC and LVS among them, and slack, clocks and electrical are open. Nothing is signed off. The after-ECO lane of F7 had not finished
-when these figures were written. The picture is still F6's.
-
-The head of main adds changes judged at global route or on F6's routed
-database but not yet routed in a full run: a leaf buffer for each clock sink
-beyond a macro from its driver, removal of rebuffer chains after each setup
-repair, and a route repair that reads the extraction per corner as sign-off
-does and repairs along the routed wires (record `m1_m3_macro_detours.rst`).
+The figures are from run F8: `make signoff THREADS=12` from a clean clone of
+`39f97b3`, with version 1.6d of the sign-off command. Its base verdict is
+SIGNOFF FAIL: 24 checks passed, routing and LVS failed on one Metal5 short,
+clocks failed only because its pending row had become stale (every clock item
+passed), and slack and electrical are open. Nothing is signed off. The
+after-ECO lane of F8 had not finished when these figures were written.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F7 |
-| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F7 |
-| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F7 |
-| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F7 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | met | sign-off `coverage`, F7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F7 |
-| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F7 |
-| Final netlist to RTL | proved | 7 of 7 items, 58 of 39,691 points on random cycles | met | sign-off `rtl`, F7 |
-| Crossings, structure | listed schemes, no latch or loop | pass | met | F7 |
-| Cells | about 143,000 planned, 286,000 allowed | 142,820 | met | sign-off `size`, F7 |
-| Starting utilization over the L | 53% | 52.96% | met | `make checks`, F7 |
-| Setup, func, slow corner, extracted | met | WNS -0.550 ns, 75 endpoints (TNS -14.53 ns), worst `est_bank` to the estimator's operand registers through a chain of 28 rebuffer cells | open | sign-off `slack`, F7 |
-| Soft-value budgets and port-register skew | 2.5 ns; 0.5 ns | met | met | sign-off `slack`, `clocks`, F7 |
-| Hold, every mode and corner | met | -0.025 ns at fast on 8 endpoints (func), worst an SRAM address input; shift, slow and typical met | open | sign-off `slack`, F7 |
-| Core-net transition and loads | 1.2 ns; Liberty loads | 4.35 ns, 118 pins over; 2 loads over (340 fF against 300, an SRAM output at 82.2 fF against 64) | open | sign-off `electrical`, F7 |
-| Die area | at most 6,040,000 um2 | 6,039,845 um2 | met | sign-off, F7 |
-| Clock-pin slew | 150 ps | 433.7 ps on 19 pins | open | sign-off `clocks`, F7 |
-| Hold buffers | under 8% of cell area (after ECO) | 0.60% (882 cells) in the base | met | `make checks`, F7 |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.30% (3.56 mV), worst rail | met | sign-off `ir`, F7 |
-| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `antenna`, `lvs`, `grid`, F7 |
-| DRC, main rules | clean | clean | met | sign-off `drc`, F7 |
-| Nothing of the block in the notch | empty | empty | met | `make check-floorplan`, F7 |
-| Global-route overflow | none | none | met | F7 |
-| Detailed-route violations | none | 0 | met | F7 |
-| `make signoff` from a clean checkout | runs to the end | base built in 4 hours 10 minutes; the base sign-off was killed for memory (trials beside it) and run again by hand | open | F7 |
+| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F8 |
+| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F8 |
+| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F8 |
+| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F8 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | met | sign-off `coverage`, F8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F8 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F8 |
+| Final netlist to RTL | proved | 7 of 7 items, 0 differences in 64 random runs of 20,000 cycles | met | sign-off `rtl`, F8 |
+| Crossings, structure | listed schemes, no latch or loop | pass | met | F8 |
+| Cells | about 143,000 planned, 286,000 allowed | 142,815 | met | sign-off `size`, F8 |
+| Starting utilization over the L | 53% | 52.96% | met | `make checks`, F8 |
+| Setup, func, slow corner, extracted | met | WNS -1.908 ns, 98 endpoints (TNS -94.49 ns), worst through a delay cell of the route repair on an estimator operand net routed round `u_pinv1` | open | sign-off `slack`, F8 |
+| Soft-value budgets and port-register skew | 2.5 ns; 0.5 ns | met (skew 0.410 ns) | met | sign-off `slack`, `clocks`, F8 |
+| Hold, every mode and corner | met | -0.012 ns at fast on 2 endpoints in each mode (estimator operand to partial-product registers); slow and typical met | open | sign-off `slack`, F8 |
+| Core-net transition and loads | 1.2 ns; Liberty loads | 2.18 ns, 30 pins over, 23 of them on four delay cells' nets; 2 loads over (336 and 308 fF against 300) | open | sign-off `electrical`, F8 |
+| Die area | at most 6,040,000 um2 | 6,039,845 um2 | met | sign-off, F8 |
+| Clock-pin slew | 150 ps | 80.3 ps | met | sign-off `clocks`, F8 |
+| Hold buffers | under 8% of cell area (after ECO) | 0.82% (1,218 cells) in the base | met | `make checks`, F8 |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.17% (2.06 mV), worst rail | met | sign-off `ir`, F8 |
+| Routing, antennas, LVS, grid | clean | one Metal5 short (VDD with `net36016` at a strap on the north edge of `u_pinv1`), in routing and LVS; antennas and grid clean | open | sign-off `routing`, `lvs`, `antenna`, `grid`, F8 |
+| DRC, main rules | clean | clean | met | sign-off `drc`, F8 |
+| Nothing of the block in the notch | empty | empty (final rows) | met | `make checks`, F8 |
+| Global-route overflow | none | none | met | F8 |
+| Detailed-route violations | none | 0 reported by the router, but the short above is a real one | open | F8 |
+| `make signoff` from a clean checkout | runs to the end | base built in 3 hours 35 minutes and signed off as above; the after-ECO lane had not finished when this was written | open | F8 |
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 The outline is fixed at R4's (bounding core 2,999.52 x 1,999.62 um) and no
@@ -74,35 +66,38 @@ unit with all eight SRAMs, the self-checking bench, coverage and mutants in
 CI, and the flow from synthesis to GDS as scripted stages, with the repair
 after routing in the route stage's own session. Synthesis keeps the RTL's
 state encoding, so the routed netlist is proved against the RTL. The RTL is
-frozen. In F7 every own check (`make checks`: scan shift through all eight
-chains, four-state simulation, utilization, hold-buffer share, wells, each
-with a selftest that fails on a bad input), `make check-floorplan` and the
-base views with their read-back passed.
+frozen. The clock tree is closed in F8: no clock pin over 150 ps and the
+port-register skew met. In F8 the own checks that had finished by this
+writing passed (`make checks`: scan shift through all eight chains,
+four-state simulation, utilization, hold-buffer share, each with a selftest
+that fails on a bad input). In F7 the wells check, `make check-floorplan`
+and the base views with their read-back passed as well.
 
 Open, each also in `signoff/pending` or the records of runs/ (`k1` to `k6`
-for each class of violation, `f7` and `m1_m3` for this round):
+for each class of violation, `f7`, `m1_m3` and `f8` for the latest rounds):
 
-- Setup. -0.550 ns on 75 endpoints in F7, on the `est_bank` paths through a
-  chain of 28 rebuffer cells. The head removes such chains after each setup
-  repair. M3 read -0.20 ns at global route on F7's placement, against F7's
-  -0.58 ns, but has not been routed.
-- Hold. -0.025 ns at fast on 8 endpoints in F7. The flow read its extraction
-  once for both corners, with 12% more capacitance at fast than sign-off
-  uses. The head reads it per corner, which gives sign-off's figure exactly on
-  F6's worst hold path (M2).
-- Slews and loads. 118 pins over 1.2 ns and 2 loads over in F7, on nets that
-  the router takes round the macros at several times their span. The head's
-  route repair works along the routed wires. On F6's database (M2) it left no
-  net over a limit before the route, and 18 pins over after the route, so one
-  more repair after the incremental route is the next step.
-- Clock-pin slew. 433.7 ps on 19 pins in F7, as many as a probe found at
-  global route on leaf nets routed round a macro. The head gives those sinks a leaf buffer on their own side (M1, M3:
-  no pin over 150 ps at global route), not yet routed.
-- After-ECO revision. F7 is the first `make signoff` that builds it; its
-  lane had not finished when this README was written. The script had routed
-  its changes (656 cells added, 107 resized, none moved) with no violation,
-  but its sign-off and allowance check had not run. Earlier trial figures
-  are in `e3_eco_on_z1.rst`.
+- Setup. -1.908 ns on 98 endpoints in F8. Up to the route repair every stage
+  improved on F7 (-0.68 ns before the repair, 0.00 ns after it in the flow's
+  figures). The repair's hold pass then added about 600 delay cells, and a
+  few of them sit on estimator operand nets whose registers stand south of
+  `u_pinv1` and whose loads stand north of it. Those nets were timed on a
+  straight-line estimate and then routed round the macro (1,390 um of wire
+  for a span of 240 um behind a `dlygate4sd3_1`).
+- Slews and loads. 30 pins over 1.2 ns and 2 loads over in F8, 23 of the
+  pins on four such delay cells' nets, three on estimator leaf clock-buffer
+  inputs and four SRAM data inputs against their own 0.595 ns.
+- Hold. -0.012 ns at fast on 2 endpoints in each mode in F8.
+- Routing and LVS. One Metal5 short in F8, a wrong-way jog of `net36016`
+  across the VDD strap on the north edge of `u_pinv1`. It was made in the
+  route repair's routing, which reported no violation, and DRC passes.
+- The next step for the first three is a repair along the routed wires
+  after the route repair's own incremental route. Why the router left the
+  short uncounted is not yet known. Trial M5 (a second repair on F8's final
+  database in a session of its own) was running when this was written.
+- After-ECO revision. F8's after-ECO script finished (844 cells added, 157
+  resized, none moved). Its sign-off, allowance check and views were still
+  running when this was written. Earlier trial figures are in
+  `e3_eco_on_z1.rst`.
 - Release 1.0 is not done, since neither revision is signed off.
 - Mutant survivors: `jdm_sram_256x64.sv` line 19 (the table memory's read
   enable during writes) and `jdm_estimator.sv` line 475 (a load of operand
