@@ -74,7 +74,11 @@ proc restore_unfitting {} {
 # Repair buffers are X4 and up. The repair sizes them for a placement
 # estimate, and on R6's database a new net in the trellis rooms was routed at
 # three times its span, where a buf_1 took 1.3 ns and cost 0.4 ns of setup.
-set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# The delay cells are barred here as well. With only the small buffers
+# barred, the repair took delay cells as buffers, and F8's ECO got them on
+# seven fanout splits and three long wires (2.2 ns on its worst path). The
+# hold repair below gets them back.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $weak_buffers
 
 # The routed wires first, while every net still has its extracted

@@ -194,10 +194,53 @@ stayed at -0.994 ns (those chains were not on F7's worst path at that stage),
 TNS went from -8.889 to -8.519 ns. This was the one untried piece of the
 head's route repair, and it works.
 
-Not run or not finished
------------------------
+After-ECO lane
+--------------
 
-The wells check, check-floorplan and the base views were still running in
-the base lane, and the after-ECO lane had reached the end of its script (844
-cells added, 157 resized, none moved), when this record was written. Their
-results are not in it.
+The after-ECO script ran on F8's base in 55 minutes at six threads: 880
+cells added, 157 resized, none moved. Its sign-off:
+
+.. code-block:: none
+
+   SIGNOFF FAIL fruitane_jdm_eco (not signed off): 27 passed; failed: clocks;
+   open: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+Clocks failed again only on a stale pending row (80.2 ps, skew met). The
+frozen check passed all six items (ports, logic, clock tree, placement, pins,
+outline). Routing and LVS passed, since the script's incremental route took
+``net36016`` again and left no short. The allowance check passed (0.58% added
+or resized, none moved, hold buffers 0.89% of cell area) and its selftest
+failed on its bad input as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, after-ECO figures
+     - F8 base against them (``eco-reports``)
+     - F8 after the ECO (sign-off)
+   * - Setup, func, slow
+     - -1.908 ns, 98 endpoints
+     - -2.228 ns, 82 endpoints, TNS -55.88 ns
+   * - Hold at 60 ps, fast
+     - -0.032 ns on 5 endpoints (func)
+     - -0.025 ns on 2 endpoints in each mode
+   * - Slews over 0.8 ns, slow
+     - 1,709 pins, worst 2.18 ns
+     - 94 pins, worst 2.50 ns
+   * - Loads over their limit
+     - 2
+     - 1 (``fanout48329/X`` 387.6 fF)
+
+The ECO's new worst path runs from ``u_estimator.product[1][48]`` through
+``fanout48329``, a ``sg13g2_dlygate4sd3_1`` driving 387.6 fF in 2.20 ns. The
+script bars ``buf_1`` and ``buf_2`` during its design repair, and the repair
+then took delay cells as buffers: seven ``fanout`` and three ``wire`` cells of
+the ECO netlist are delay cells, against none in the base. The head bars the
+delay cells in that repair too, and trial E4 runs the script again on F8's
+base with that change.
+
+Every own check passed in the same ``make signoff``: scan shift through all
+eight chains, the four-state check, utilization, hold-buffer share, wells,
+check-floorplan, the allowance check and its selftest, and both revisions'
+views with their read-back. ``make signoff`` ended with status 2 after 5 h 26
+min, on the two verdicts alone.

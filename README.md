@@ -23,8 +23,9 @@ The figures are from run F8: `make signoff THREADS=12` from a clean clone of
 `39f97b3`, with version 1.6d of the sign-off command. Its base verdict is
 SIGNOFF FAIL: 24 checks passed, routing and LVS failed on one Metal5 short,
 clocks failed only because its pending row had become stale (every clock item
-passed), and slack and electrical are open. Nothing is signed off. The
-after-ECO lane of F8 had not finished when these figures were written.
+passed), and slack and electrical are open. The after-ECO revision's verdict
+is SIGNOFF FAIL as well, with 27 checks passed, clocks failed on its stale
+pending row alone, and slack and electrical open. Nothing is signed off.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -52,7 +53,23 @@ after-ECO lane of F8 had not finished when these figures were written.
 | Nothing of the block in the notch | empty | empty (final rows) | met | `make checks`, F8 |
 | Global-route overflow | none | none | met | F8 |
 | Detailed-route violations | none | 0 reported by the router, but the short above is a real one | open | F8 |
-| `make signoff` from a clean checkout | runs to the end | base built in 3 hours 35 minutes and signed off as above; the after-ECO lane had not finished when this was written | open | F8 |
+| `make signoff` from a clean checkout | runs to the end, status 0 | ran to the end in 5 hours 26 minutes (base built in 3 hours 35 minutes), every own check passed, status 2 on the two verdicts | open | F8 |
+
+After-ECO revision, against its own figures (60 ps hold uncertainty, 0.8 ns
+transition), from the same run:
+
+| Target | Specification | Measured | Status | Run |
+|---|---|---|---|---|
+| Setup, func, slow corner | met | WNS -2.228 ns, 82 endpoints (TNS -55.88 ns), worst through a delay cell that the script's design repair took as a buffer | open | sign-off `slack`, F8 |
+| Hold at 60 ps, every mode and corner | met | -0.025 ns at fast on 2 endpoints in each mode | open | sign-off `slack`, F8 |
+| Core-net transition and loads | 0.8 ns; Liberty loads | 2.50 ns, 94 pins over at slow; 1 load over (387.6 fF) | open | sign-off `electrical`, F8 |
+| Clock-pin slew, port skew | 150 ps; 0.5 ns | 80.2 ps; 0.419 ns | met | sign-off `clocks`, F8 |
+| Frozen SRAMs, flops, tree, pins, outline | unchanged | 6 of 6 items | met | sign-off `frozen`, F8 |
+| Equivalence to the frozen RTL and the base netlist | proved | `rtl` 7 of 7, `equiv` 6 of 6 | met | sign-off, F8 |
+| Added or resized, moved | at most 3%, 1% | 0.58% (880 added, 157 resized), none moved | met | `make check-eco-allowance`, F8 |
+| Hold buffers | under 8% of cell area | 0.89% (1,327 cells) | met | `make check-eco-allowance`, F8 |
+| DRC, LVS, routing, antennas, drop | clean; 3% | clean; 0.17% | met | sign-off, F8 |
+| Views with read-back | built, read back | pass | met | `make views`, F8 |
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 The outline is fixed at R4's (bounding core 2,999.52 x 1,999.62 um) and no
@@ -67,11 +84,11 @@ CI, and the flow from synthesis to GDS as scripted stages, with the repair
 after routing in the route stage's own session. Synthesis keeps the RTL's
 state encoding, so the routed netlist is proved against the RTL. The RTL is
 frozen. The clock tree is closed in F8: no clock pin over 150 ps and the
-port-register skew met. In F8 the own checks that had finished by this
-writing passed (`make checks`: scan shift through all eight chains,
-four-state simulation, utilization, hold-buffer share, each with a selftest
-that fails on a bad input). In F7 the wells check, `make check-floorplan`
-and the base views with their read-back passed as well.
+port-register skew met, in both revisions. In F8 every own check passed
+(`make checks`: scan shift through all eight chains, four-state simulation,
+utilization, hold-buffer share, wells, each with a selftest that fails on a
+bad input), and so did `make check-floorplan`, the ECO allowance check with
+its selftest, and both revisions' views with their read-back.
 
 Open, each also in `signoff/pending` or the records of runs/ (`k1` to `k6`
 for each class of violation, `f7`, `m1_m3` and `f8` for the latest rounds):
@@ -94,10 +111,12 @@ for each class of violation, `f7`, `m1_m3` and `f8` for the latest rounds):
   after the route repair's own incremental route. Why the router left the
   short uncounted is not yet known. Trial M5 (a second repair on F8's final
   database in a session of its own) was running when this was written.
-- After-ECO revision. F8's after-ECO script finished (844 cells added, 157
-  resized, none moved). Its sign-off, allowance check and views were still
-  running when this was written. Earlier trial figures are in
-  `e3_eco_on_z1.rst`.
+- After-ECO revision. F8's ECO kept within its allowance and passed every
+  check but slack and electrical. Its worst setup path runs through a delay
+  cell that the script's design repair took as a buffer, because only
+  `buf_1` and `buf_2` were barred there. The head bars the delay cells in
+  that repair too. Trial E4 runs the script again on F8's base with that
+  change.
 - Release 1.0 is not done, since neither revision is signed off.
 - Mutant survivors: `jdm_sram_256x64.sv` line 19 (the table memory's read
   enable during writes) and `jdm_estimator.sv` line 475 (a load of operand
