@@ -435,6 +435,16 @@ records.
      - clean, one Metal5 short in the routing and LVS checks
      - 2.41
      - ``f8_full_signoff.rst``
+   * - M5
+     - F8's final database, a second repair along the routed wires in a session of its own (small buffers barred), three threads
+     - repair, incremental route
+     - -2.483 (extracted, through a delay cell taken as a buffer)
+     - -56.65
+     -
+     -
+     - 0
+     -
+     - ``f8_full_signoff.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

@@ -194,6 +194,22 @@ stayed at -0.994 ns (those chains were not on F7's worst path at that stage),
 TNS went from -8.889 to -8.519 ns. This was the one untried piece of the
 head's route repair, and it works.
 
+A second repair on the routed wires (M5)
+---------------------------------------
+
+M5 tried the next step on F8's final database, in a session of its own with
+the final extraction read from file, as the ECO does: the repair along the
+routed wires, the design repair with ``buf_1`` and ``buf_2`` barred, setup
+repair, chain removal, one hold pass, then the incremental route with its
+antenna rounds, at three threads. The flow read 0.00 ns after the repair, 31
+cells were added, and the route ended at 0 violations. On a fresh extraction
+of the result, setup read -2.483 ns (TNS -56.65 ns), with 20 pins over a slew
+or load limit. The new worst path runs through ``fanout47842``, a
+``dlygate4sd3_1`` driving 0.415 pF on ``net36016``'s loads in 2.59 ns: with the
+small buffers barred, the design repair had taken a delay cell as a buffer,
+as the ECO did. So M5 says nothing yet about a second repair itself. It is
+to be run again with the delay cells barred as well.
+
 After-ECO lane
 --------------
 

@@ -110,7 +110,9 @@ for each class of violation, `f7`, `m1_m3` and `f8` for the latest rounds):
 - The next step for the first three is a repair along the routed wires
   after the route repair's own incremental route. Why the router left the
   short uncounted is not yet known. Trial M5 (a second repair on F8's final
-  database in a session of its own) was running when this was written.
+  database in a session of its own) read -2.48 ns after its route, through a
+  delay cell that its design repair took as a buffer, so it has to be run
+  again with the delay cells barred before it tells anything.
 - After-ECO revision. F8's ECO kept within its allowance and passed every
   check but slack and electrical. Its worst setup path runs through a delay
   cell that the script's design repair took as a buffer, because only
