@@ -445,6 +445,16 @@ records.
      - 0
      -
      - ``f8_full_signoff.rst``
+   * - M6
+     - as M5 with the delay cells barred during the design and setup repairs, six threads
+     - repair, incremental route
+     - -0.630 (flow, extracted per corner)
+     - -8.28
+     - +0.010 (fast)
+     -
+     - 0
+     -
+     - ``f8_full_signoff.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

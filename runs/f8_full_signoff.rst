@@ -207,8 +207,36 @@ of the result, setup read -2.483 ns (TNS -56.65 ns), with 20 pins over a slew
 or load limit. The new worst path runs through ``fanout47842``, a
 ``dlygate4sd3_1`` driving 0.415 pF on ``net36016``'s loads in 2.59 ns: with the
 small buffers barred, the design repair had taken a delay cell as a buffer,
-as the ECO did. So M5 says nothing yet about a second repair itself. It is
-to be run again with the delay cells barred as well.
+as the ECO did. So M5 says nothing about a second repair itself.
+
+M6 ran the same script with the delay cells barred during the design and
+setup repairs and given back for the hold pass, at six threads. It added 31
+cells and routed to 0 violations. On a fresh extraction, read per corner as
+sign-off reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - F8 final (sign-off)
+     - M6 (flow, extracted)
+   * - Setup, func, slow
+     - -1.908 ns, TNS -94.49 ns
+     - -0.630 ns, TNS -8.28 ns
+   * - Hold, fast, worst
+     - -0.012 ns
+     - +0.010 ns (``operand_dim[2][1]`` to ``partial_carry[35]``)
+   * - Pins over a slew or load limit
+     - 32
+     - 4 (three estimator leaf clock-buffer inputs at 1.49 ns, one at 1.31 ns)
+
+M6's worst path runs from ``u_estimator.operand_dim[2][3]`` to
+``partial_carry[36]`` through seven delay cells that F8's route repair put in
+series on it (``hold47192`` to ``hold47220``, about 0.6 to 0.7 ns each). The
+second repair cannot take them out, since the setup repair keeps buffers.
+The multiplier's partial-product paths from the operand registers have both
+a hold need and little setup room, and the hold pass spent the setup room.
+Routing and LVS were not run on M6.
 
 After-ECO lane
 --------------

@@ -111,8 +111,11 @@ for each class of violation, `f7`, `m1_m3` and `f8` for the latest rounds):
   after the route repair's own incremental route. Why the router left the
   short uncounted is not yet known. Trial M5 (a second repair on F8's final
   database in a session of its own) read -2.48 ns after its route, through a
-  delay cell that its design repair took as a buffer, so it has to be run
-  again with the delay cells barred before it tells anything.
+  delay cell that its design repair took as a buffer. Run again with the
+  delay cells barred (M6), it took setup from -1.908 to -0.630 ns, hold to
+  +0.010 ns and the pins over a limit from 32 to 4 in the flow's extracted
+  figures. What is left is seven delay cells of F8's route repair in series
+  on one operand-to-partial-product path.
 - After-ECO revision. F8's ECO kept within its allowance and passed every
   check but slack and electrical. Its worst setup path runs through a delay
   cell that the script's design repair took as a buffer, because only
