@@ -455,6 +455,16 @@ records.
      - 0
      -
      - ``f8_full_signoff.rst``
+   * - E4
+     - F8's base, after-ECO script of ``bbb48ab`` (delay cells barred in its design repair), eight threads
+     - after-ECO sign-off: SIGNOFF OPEN on slack, electrical
+     - -0.772 (sign-off)
+     - -15.71
+     - -0.025 (fast, 60 ps)
+     - 0
+     - clean
+     - 2.43
+     - ``f8_full_signoff.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

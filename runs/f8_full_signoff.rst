@@ -280,8 +280,46 @@ The ECO's new worst path runs from ``u_estimator.product[1][48]`` through
 script bars ``buf_1`` and ``buf_2`` during its design repair, and the repair
 then took delay cells as buffers: seven ``fanout`` and three ``wire`` cells of
 the ECO netlist are delay cells, against none in the base. The head bars the
-delay cells in that repair too, and trial E4 runs the script again on F8's
-base with that change.
+delay cells in that repair too.
+
+Trial E4 ran the head's script (``bbb48ab``) on F8's base at eight threads
+and signed it off with the after-ECO configuration at eight threads, outside
+``make``:
+
+.. code-block:: none
+
+   SIGNOFF OPEN fruitane_jdm_eco (not signed off): 27 passed; open: slack,
+   electrical; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - F8 after-ECO
+     - E4
+   * - Setup, func, slow
+     - -2.228 ns, 82 endpoints, TNS -55.88 ns
+     - -0.772 ns, 56 endpoints, TNS -15.71 ns
+   * - Hold at 60 ps, fast
+     - -0.025 ns on 2 in each mode
+     - -0.025 ns on 2 in each mode
+   * - Slews over 0.8 ns, slow
+     - 94, worst 2.50 ns
+     - 95, worst 1.47 ns (estimator leaf clock-buffer inputs)
+   * - Loads over their limit
+     - 1
+     - 0
+   * - Added or resized, moved
+     - 0.58%, none
+     - 0.59% (898 added, 157 resized), none
+   * - Routing, LVS, DRC, frozen
+     - pass
+     - pass
+
+E4's worst path is the base's: ``operand_dim[2][3]`` to ``partial_carry[36]``
+through seven delay cells of the base's route repair. Its slews lie on base
+nets that the ECO may not touch (the clock tree) or did not reach. The lock
+check was not applicable in that run, which was made outside ``make``.
 
 Every own check passed in the same ``make signoff``: scan shift through all
 eight chains, the four-state check, utilization, hold-buffer share, wells,

@@ -120,8 +120,10 @@ for each class of violation, `f7`, `m1_m3` and `f8` for the latest rounds):
   check but slack and electrical. Its worst setup path runs through a delay
   cell that the script's design repair took as a buffer, because only
   `buf_1` and `buf_2` were barred there. The head bars the delay cells in
-  that repair too. Trial E4 runs the script again on F8's base with that
-  change.
+  that repair too. Its script on F8's base (trial E4) read SIGNOFF OPEN with
+  setup -0.772 ns, hold -0.025 ns, 95 slew pins over 0.8 ns (worst 1.47 ns,
+  on clock-tree nets that the ECO keeps) and no load over, within its
+  allowance (0.59%, none moved). Its setup miss is the base's own.
 - Release 1.0 is not done, since neither revision is signed off.
 - Mutant survivors: `jdm_sram_256x64.sv` line 19 (the table memory's read
   enable during writes) and `jdm_estimator.sv` line 475 (a load of operand
