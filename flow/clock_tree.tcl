@@ -154,21 +154,50 @@ proc leaf_buffers {net entries} {
 # 16 register clock pins over the slew limit at the typical corner (425 ps)
 # all sat on leaf nets routed 1.1 to 1.9 mm round a table or burst macro for
 # a span of 250 to 290 um. The long wire then ends on a buffer's input.
+#
+# Buffers of the tree behind a macro are treated the same way. In F8 the
+# estimator's branch clknet_5_7_0 drove three leaf buffers on the far side of
+# u_pinv1 over a wire routed round its east end. Their inputs saw 1.49 ns at
+# the slow corner, the registers behind them a clock 1.15 ns later than the
+# operand registers that feed them, and the hold repair filled that gap with
+# delay cells on setup paths.
 set isolated 0
 set behind 0
+set behind_tree 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
   set driver ""
   set sinks {}
+  set tree_loads {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && ![tree_cell $inst]} {
+    } elseif {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    } elseif {[tree_cell $inst]} {
+      lappend tree_loads $iterm
+    } else {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || ![llength $sinks]} continue
+  if {$driver eq ""} continue
+  lassign [pin_location $driver] driver_x driver_y
+
+  set far_tree {}
+  foreach load $tree_loads {
+    lassign [pin_location $load] x y
+    if {[blocked $driver_x $driver_y $x $y]} {
+      lappend far_tree [list $load $x $y]
+    }
+  }
+  if {[llength $far_tree]} {
+    set before $leaf_count
+    leaf_buffers $net $far_tree
+    incr behind_tree [expr {$leaf_count - $before}]
+  }
+
+  if {![llength $sinks]} continue
   set entries {}
   foreach sink $sinks {
     lassign [pin_location $sink] x y
@@ -181,7 +210,6 @@ foreach net [$block getNets] {
     incr isolated [expr {$leaf_count - $before}]
     continue
   }
-  lassign [pin_location $driver] driver_x driver_y
   set far {}
   foreach entry $entries {
     lassign $entry sink x y
@@ -195,6 +223,7 @@ foreach net [$block getNets] {
   incr behind [expr {$leaf_count - $before}]
 }
 puts "Clock sinks moved to leaf buffers of their own: $isolated on wide nets, $behind behind a macro"
+puts "Tree buffers behind a macro given a buffer on their side: $behind_tree"
 
 # Port budgets follow the tree, so the constraints are read again now
 set ::clock_tree_built 1
