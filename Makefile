@@ -28,7 +28,7 @@ define run_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: synth synth-units floorplan place-global place clock-tree route-global route route-repair final image image-final route-estimate ci-flow check-floorplan \
+.PHONY: synth synth-units floorplan place-global place clock-tree route-global route route-repair route-second final image image-final route-estimate ci-flow check-floorplan \
 	check-floorplan-selftest clean-flow
 
 synth: $(OUT)/1_synth.v
@@ -71,6 +71,7 @@ $(OUT)/4_clock_tree.odb: $(OUT)/3_place_detail.odb flow/clock_tree.tcl constrain
 route-global: $(OUT)/5_route_global.odb
 route: $(OUT)/5_route_detail.odb
 route-repair: $(OUT)/5_route_repair.odb
+route-second: $(OUT)/5_route_second.odb
 final: $(OUT)/6_final.odb $(OUT)/6_final.gds
 
 $(OUT)/5_route_global.odb: $(OUT)/4_clock_tree.odb flow/route_global.tcl $(COMMON)
@@ -81,7 +82,15 @@ $(OUT)/5_route_detail.odb $(OUT)/5_route_repair.odb &: $(OUT)/5_route_global.odb
   flow/repair_routed.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,5_route_detail)
 
-$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_route_repair.odb flow/final.tcl $(COMMON)
+# The second repair reads the route repair's wires extracted in a session of their own
+$(OUT)/5_route_repair.spef: $(OUT)/5_route_repair.odb flow/extract.tcl $(COMMON)
+	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,5_route_repair_extract)
+
+$(OUT)/5_route_second.odb: $(OUT)/5_route_repair.odb $(OUT)/5_route_repair.spef flow/route_second_repair.tcl \
+  flow/repair_routed.tcl $(COMMON)
+	$(call run_stage,$(OPENROAD) flow/route_second_repair.tcl,5_route_second)
+
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_route_second.odb flow/final.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
 
 # GDS from the final DEF and the kit's cell and SRAM layouts. The layout tool's

@@ -608,6 +608,11 @@ on its own side. The router takes such a net round the macro's end, and in
 run F6 every one of the 16 clock pins over the bar sat on a leaf net routed
 1.1 to 1.9 mm round a table or burst macro for a span of 250 to 290 um. The
 long wire then ends on a buffer's input, whose slew the bar does not cover.
+A buffer of the tree beyond a macro from its driver is treated the same
+way, so an inner tree net never crosses a macro with more than one buffer
+input at its far end. In run F8 an estimator branch drove three leaf
+buffers behind ``u_pinv1`` over 1.5 ns slews, and their registers were
+clocked 1.15 ns after the operand registers that fed them.
 The tree is built on the placed design with the macros' clock pins left
 out, and each macro is then hung on the tree at the point that gives it the
 0.5 ns advance.

@@ -9,8 +9,8 @@ ECO_SCRIPTS := eco/eco.tcl flow/repair_routed.tcl eco/fruitane_jdm_eco.sdc const
 
 eco: $(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco.v $(ECO_OUT)/7_eco.def $(ECO_OUT)/7_eco.gds
 
-$(ECO_OUT)/6_final.spef: $(OUT)/6_final.odb eco/extract.tcl $(COMMON)
-	$(call run_stage,ECO_EXTRACT_DB=$< ECO_EXTRACT_SPEF=$@ $(OPENROAD) eco/extract.tcl,7_eco_extract_base)
+$(ECO_OUT)/6_final.spef: $(OUT)/6_final.odb flow/extract.tcl $(COMMON)
+	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,7_eco_extract_base)
 
 $(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco.def $(ECO_OUT)/7_eco.v &: $(OUT)/6_final.odb $(ECO_OUT)/6_final.spef $(ECO_SCRIPTS)
 	$(call run_stage,$(OPENROAD) eco/eco.tcl,7_eco)
@@ -35,8 +35,8 @@ ECO_REPORTS := $(foreach side,base eco,$(foreach mode,func shift,$(ECO_OUT)/repo
 
 eco-reports: $(ECO_REPORTS)
 
-$(ECO_OUT)/7_eco.spef: $(ECO_OUT)/7_eco.odb eco/extract.tcl $(COMMON)
-	$(call run_stage,ECO_EXTRACT_DB=$< ECO_EXTRACT_SPEF=$@ $(OPENROAD) eco/extract.tcl,7_eco_extract)
+$(ECO_OUT)/7_eco.spef: $(ECO_OUT)/7_eco.odb flow/extract.tcl $(COMMON)
+	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,7_eco_extract)
 
 $(ECO_OUT)/reports/base.%.txt: $(OUT)/6_final.odb $(ECO_OUT)/6_final.spef eco/report.tcl eco/fruitane_jdm_eco.sdc
 	$(call run_stage,ECO_REPORT_DB=$< ECO_REPORT_SPEF=$(ECO_OUT)/6_final.spef ECO_REPORT_MODE=$* ECO_REPORT_FILE=$@ \

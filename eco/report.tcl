@@ -15,7 +15,7 @@ read_constraints $mode
 read_sdc eco/fruitane_jdm_eco.sdc
 set_routing_rules
 
-# Parasitics from eco/extract.tcl
+# Parasitics from flow/extract.tcl
 read_corner_spef $::env(ECO_REPORT_SPEF)
 
 set block [ord::get_db_block]

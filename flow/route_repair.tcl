@@ -37,13 +37,18 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 remove_buffer_chains
 # Hold buffers may not break setup here. With that allowed, R4's 103 hold
 # buffers sat on drivers shared with the trellis's setup paths and took WNS
-# from -1.75 to -4.78 ns.
-repair_timing -hold -hold_margin $hold_margin
+# from -1.75 to -4.78 ns. They must also leave setup room for their own
+# wires, which are timed on a placement estimate here. In F8 this pass put
+# seven delay cells in series on one operand-to-partial-sum path, which
+# still missed setup by 0.63 ns after a second repair on its routed wires
+# (M6). Hold that this margin leaves open is taken by that second repair.
+set route_hold_setup_margin 0.2
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_hold_setup_margin
 # A second pass takes the endpoints that the first one left. In F6 it
 # stopped (RSZ-0064) with 51 endpoints under the margin, among them the four
 # SRAM address pins that sign-off found short at fast. A pass on F6's final
 # database lifted u_white1 A_ADDR[5] from +0.022 to +0.269 ns.
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_hold_setup_margin
 report_stage 5_route_repair_changes
 
 # Shift mode holds the test controls and has its own port budgets, so scan_out
