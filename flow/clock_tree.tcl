@@ -105,15 +105,17 @@ set leaf_limit [expr {$cts_cluster_diameter * $dbu}]
 set leaf_count 0
 
 # Greedy clusters of {object x y} entries round the first one left, none of
-# them across a macro
+# them across a macro. The seed always joins its own cluster: a tree buffer
+# that the tree builder left over a macro is blocked even from itself, and
+# the loop then never ended.
 proc place_clusters {entries} {
   global cts_cluster_size leaf_limit
   set clusters {}
   while {[llength $entries]} {
     lassign [lindex $entries 0] seed seed_x seed_y
-    set cluster {}
+    set cluster [lrange $entries 0 0]
     set rest {}
-    foreach entry $entries {
+    foreach entry [lrange $entries 1 end] {
       lassign $entry object x y
       if {[llength $cluster] < $cts_cluster_size && abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_limit &&
         ![blocked $seed_x $seed_y $x $y]} {
