@@ -36,6 +36,11 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -branching_point_buffers_distance $cts_branch_buffer_distance \
   -repair_clock_nets -obstruction_aware
 
+# The tree builder leaves some of its buffers over a macro or outside the
+# core (F9: one at -0.5 um), and the passes below judge sides of a macro
+# from cell positions, so the tree is legalized first
+detailed_placement -max_displacement $detail_max_displacement
+
 # Each clock gate goes beside the buffers that its output drives, where the
 # tree builder rooted its subtree. The gate is an X1 cell, and where placement
 # had left it, it drove up to 400 um of wire to that root (0.8 to 2.3 ns).
