@@ -11,20 +11,8 @@ file mkdir $report_dir
 set ::clock_tree_built 1
 open_stage $result_dir/6_final.odb
 read_sdc eco/fruitane_jdm_eco.sdc
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set block [ord::get_db_block]
-
-# Fill goes and the incremental route opens before any parasitics are set
-remove_fillers
-global_route -start_incremental
-
-# Extracted parasitics of the base on every routed net, placement estimates
-# on the nets that the repair makes
-estimate_parasitics -placement
-read_corner_spef $eco_dir/6_final.spef
-report_stage 7_eco_before
+start_routed_repair $eco_dir/6_final.spef 7_eco_before
 
 # Cells as routed
 set routed [placement_records]
@@ -172,21 +160,7 @@ set handle [open $report_dir/7_eco.moved.txt w]
 puts $handle [join $moved \n]
 close $handle
 
-# New wires for the touched nets
-lassign [unroute_touched_nets $routed] touched rewired
-puts "ECO: $touched nets touched, $rewired wires taken out"
-
-global_route -end_incremental -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $report_dir/7_eco.congestion.rpt -verbose
-
-set route_args [list -output_drc $report_dir/7_eco.drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-
-repair_route_antennas $report_dir/7_eco.antennas.txt legalize $route_args
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+route_touched_nets $routed 7_eco legalize
 
 write_db $eco_dir/7_eco.odb
 write_def $eco_dir/7_eco.def

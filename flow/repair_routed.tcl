@@ -504,3 +504,56 @@ proc repair_routed {records slew_margin {rounds 4}} {
   }
   return [list $resized $added]
 }
+
+# Opens a repair on a routed database whose extraction is read from file.
+# Fill goes and the incremental route opens before any parasitics are set,
+# because the repair refuses parasitics that an edit has made stale (EST-0104).
+# Nets that the repair makes are timed on placement estimates.
+proc start_routed_repair {spef stage} {
+  global route_adjustments
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_corner_spef $spef
+  report_stage $stage
+}
+
+# Only new and resized cells are legalized. On R3 every cell was free to move,
+# 179,000 of them shifted by 0.7 um on average to make room for the hold
+# buffers, and the incremental route of their 13,274 nets did not finish in an
+# hour. Unchanged cells are locked for the legalizer and released after it.
+proc legalize_changed_cells {records} {
+  global detail_max_displacement
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $records $name] || [lindex [dict get $records $name] 2] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement -max_displacement $detail_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# New wires for the nets that a repair touched, antenna diodes where they
+# need them, each round legalized by the given command, then fill
+proc route_touched_nets {records stage legalize} {
+  global report_dir route_congestion_iterations fill_cells
+  lassign [unroute_touched_nets $records] touched rewired
+  puts "$stage: $touched nets touched, $rewired wires taken out"
+  global_route -end_incremental -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
+
+  set route_args [list -output_drc $report_dir/$stage.drc.rpt -drc_report_iter_step 10 -verbose 1]
+  detailed_route {*}$route_args
+  repair_route_antennas $report_dir/$stage.antennas.txt $legalize $route_args
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}

@@ -60,38 +60,7 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 # Nets of the new hold cells on their routed wires
 repair_routed $routed $route_repair_slew_margin
 
-# Only new and resized cells are legalized. On R3 every cell was free to move,
-# 179,000 of them shifted by 0.7 um on average to make room for the hold
-# buffers, and the incremental route of their 13,274 nets did not finish in an
-# hour. Unchanged cells are locked for the legalizer and released after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 2] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement -max_displacement $detail_max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# New wires for the touched nets
-lassign [unroute_touched_nets $routed] touched rewired
-puts "Route repair: $touched nets touched, $rewired wires taken out"
-global_route -end_incremental -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $report_dir/5_route_repair.congestion.rpt -verbose
-write_db $result_dir/5_route_repair_global.odb
-
-set route_args [list -output_drc $report_dir/5_route_repair.drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-
-# Antenna diodes where the new wires need them, then fill
-repair_route_antennas $report_dir/5_route_repair.antennas.txt \
-  [list detailed_placement -max_displacement $detail_max_displacement] $route_args
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+legalize_changed_cells $routed
+route_touched_nets $routed 5_route_repair [list detailed_placement -max_displacement $detail_max_displacement]
 
 write_db $result_dir/5_route_repair.odb

@@ -12,19 +12,8 @@ set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
 open_stage $result_dir/5_route_repair.odb
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set block [ord::get_db_block]
-
-# Fill goes and the incremental route opens before any parasitics are set
-remove_fillers
-global_route -start_incremental
-
-# Extracted parasitics on every routed net, placement estimates on new ones
-estimate_parasitics -placement
-read_corner_spef $result_dir/5_route_repair.spef
-report_stage 5_route_second_before
+start_routed_repair $result_dir/5_route_repair.spef 5_route_second_before
 
 set routed [placement_records]
 
@@ -48,32 +37,8 @@ read_constraints shift
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_routed $routed $route_repair_slew_margin
 
-# New and resized cells are legalized, the others locked meanwhile
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 2] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement -max_displacement $detail_max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed_cells $routed
 puts "Second repair: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added"
-
-lassign [unroute_touched_nets $routed] touched rewired
-puts "Second repair: $touched nets touched, $rewired wires taken out"
-global_route -end_incremental -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $report_dir/5_route_second.congestion.rpt -verbose
-
-set route_args [list -output_drc $report_dir/5_route_second.drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-repair_route_antennas $report_dir/5_route_second.antennas.txt \
-  [list detailed_placement -max_displacement $detail_max_displacement] $route_args
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+route_touched_nets $routed 5_route_second [list detailed_placement -max_displacement $detail_max_displacement]
 
 write_db $result_dir/5_route_second.odb
