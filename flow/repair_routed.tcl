@@ -335,8 +335,10 @@ proc routed_cut {db_net source target} {
 # larger cell fits where it stands. Else a slow driver gets a buffer at its
 # pin, and a wire too long for any driver a repeater halfway along the routed
 # path to the worst load. New nets are timed on the reduced parasitics of the
-# wire they take over until they are routed again. Flops, macros and clock
-# nets are never changed.
+# wire they take over until they are routed again. Flops and macros are never
+# changed. A clock net only gets repeaters, and the cells of the tree keep
+# their size. In F9 the estimator branch clknet_5_7_0 still reached a buffer
+# behind u_pinv1 over 1.4 ns, on a wire routed round the macro's end.
 proc repair_routed {records slew_margin {rounds 4}} {
   global dont_use_cells
   set block [ord::get_db_block]
@@ -378,7 +380,8 @@ proc repair_routed {records slew_margin {rounds 4}} {
       set driver [net_driver $net]
       if {$driver eq "" || [sta::Pin_is_top_level_port $driver]} continue
       set db_net [sta::sta_to_db_net $net]
-      if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
+      if {[$db_net isDoNotTouch]} continue
+      set clock_net [expr {[$db_net getSigType] eq "CLOCK"}]
       set driver_iterm [sta::sta_to_db_pin $driver]
       set inst [$driver_iterm getInst]
       set master [$inst getMaster]
@@ -387,7 +390,7 @@ proc repair_routed {records slew_margin {rounds 4}} {
       set over_load [dict get $entry over_load]
       set ours [expr {![dict exists $records [$inst getName]]}]
 
-      # Cells of the clock tree stay as they are, and so do their nets
+      # Cells of the clock tree keep their size, and their other nets stay
       set in_tree 0
       foreach iterm [$inst getITerms] {
         set other [$iterm getNet]
@@ -395,11 +398,11 @@ proc repair_routed {records slew_margin {rounds 4}} {
           set in_tree 1
         }
       }
-      if {$in_tree && ![$master isSequential]} continue
+      if {$in_tree && ![$master isSequential] && !$clock_net} continue
 
       # Larger driver where it fits, the smallest that meets the target
       set fixed 0
-      if {!$over_load && ![$master isBlock] && ![$master isSequential]
+      if {!$clock_net && !$over_load && ![$master isBlock] && ![$master isSequential]
         && [regexp {^(.+)_(\d+)$} [$master getName] -> stem drive] && ![string match *dlygate* $stem]
         && [dict exists $sizes $stem]} {
         foreach size [lsort -integer -index 0 [dict get $sizes $stem]] {
@@ -426,7 +429,7 @@ proc repair_routed {records slew_margin {rounds 4}} {
       set model [routed_wire_model $driver]
       set source $driver
       set slow [expr {$over_load || [get_property $driver slew_max] > $target}]
-      if {$slow && ![regexp {^routed_} [$inst getName]]} {
+      if {$slow && !$clock_net && ![regexp {^routed_} [$inst getName]]} {
         lassign [$driver_iterm getAvgXY] found x y
         set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
           -buffer_name routed_drive]
@@ -489,6 +492,9 @@ proc repair_routed {records slew_margin {rounds 4}} {
       }
       incr added
       set repeater_output [buffer_pin $repeater output]
+      if {$clock_net} {
+        [sta::sta_to_db_net [get_nets -of_objects $repeater_output]] setSigType CLOCK
+      }
       get_property $repeater_output slew_max
       set repeater_input [get_full_name [buffer_pin $repeater input]]
       apply_wire_model $source $model 0.5 [dict create $repeater_input $worst_elmore]
