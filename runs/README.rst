@@ -465,6 +465,26 @@ records.
      - clean
      - 2.43
      - ``f8_full_signoff.rst``
+   * - M7
+     - F8's route stage, second repair of ``f22855c`` and final stage, three threads
+     - ``signoff run --only slack,electrical,clocks,routing,lvs,antenna``: slack and electrical open, the rest clean
+     - -0.630 (sign-off)
+     - -8.28
+     - met
+     -
+     - clean, short gone
+     -
+     - ``f9_tree_and_second_repair.rst``
+   * - F9
+     - F8's placement (``39f97b3``), tree to route stages of ``664e582``, ``make signoff`` of ``a97fdb9`` from the second repair on, 12 threads
+     - base sign-off: SIGNOFF FAIL on stale pending rows only (routing, lvs, electrical), open slack; the ECO stopped with EST-0104
+     - -0.615 (sign-off)
+     - -3.25
+     - -0.057 (fast)
+     - 0
+     - clean
+     - 2.42
+     - ``f9_tree_and_second_repair.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

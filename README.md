@@ -12,47 +12,51 @@ belongs to the chip.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run F8 (`make signoff` in a clean clone of `39f97b3`),
-drawn by `make image-final` from its final database with the supply straps
+The routed design of run F9 (F8's placement, the tree and route stages of
+`664e582`, the second repair and later stages of `a97fdb9`), drawn by `make image-final` from its final database with the supply straps
 hidden. The SRAMs are the pale green blocks, the notch is the dark corner at
 the top right, and the channelizer pins are the green mark on the west edge.
 
 ## Targets and results
 
-The figures are from run F8: `make signoff THREADS=12` from a clean clone of
-`39f97b3`, with version 1.6d of the sign-off command. Its base verdict is
-SIGNOFF FAIL: 24 checks passed, routing and LVS failed on one Metal5 short,
-clocks failed only because its pending row had become stale (every clock item
-passed), and slack and electrical are open. The after-ECO revision's verdict
-is SIGNOFF FAIL as well, with 27 checks passed, clocks failed on its stale
-pending row alone, and slack and electrical open. Nothing is signed off.
+The base figures are from run F9, at 12 threads with version 1.6d of the
+sign-off command. F9 is not one clean `make signoff`. It took F8's
+synthesis and placement (`39f97b3`, whose scripts up to placement are the
+head's), ran the tree, global route and route stages of `664e582`, and then
+`make signoff` at `a97fdb9` from the second repair on. Its base verdict is
+SIGNOFF FAIL: 25 checks passed, and routing, LVS and electrical failed only
+because their pending rows had become stale (nothing failed under them, and
+the rows are now removed). Slack alone is open. F9's after-ECO revision was
+not built, because the ECO script stopped (see below), so the after-ECO
+table keeps F8's figures and trial E4's. Nothing is signed off, and the
+last complete `make signoff` from a clean checkout is still F8.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
 | Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F8 |
 | Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F8 |
-| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F8 |
-| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F8 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | met | sign-off `coverage`, F8 |
+| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F9 |
+| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F9 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | met | sign-off `coverage`, F9 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F8 |
-| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F8 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F9 |
 | Final netlist to RTL | proved | 7 of 7 items, 0 differences in 64 random runs of 20,000 cycles | met | sign-off `rtl`, F8 |
-| Crossings, structure | listed schemes, no latch or loop | pass | met | F8 |
-| Cells | about 143,000 planned, 286,000 allowed | 142,815 | met | sign-off `size`, F8 |
-| Starting utilization over the L | 53% | 52.96% | met | `make checks`, F8 |
-| Setup, func, slow corner, extracted | met | WNS -1.908 ns, 98 endpoints (TNS -94.49 ns), worst through a delay cell of the route repair on an estimator operand net routed round `u_pinv1` | open | sign-off `slack`, F8 |
-| Soft-value budgets and port-register skew | 2.5 ns; 0.5 ns | met (skew 0.410 ns) | met | sign-off `slack`, `clocks`, F8 |
-| Hold, every mode and corner | met | -0.012 ns at fast on 2 endpoints in each mode (estimator operand to partial-product registers); slow and typical met | open | sign-off `slack`, F8 |
-| Core-net transition and loads | 1.2 ns; Liberty loads | 2.18 ns, 30 pins over, 23 of them on four delay cells' nets; 2 loads over (336 and 308 fF against 300) | open | sign-off `electrical`, F8 |
-| Die area | at most 6,040,000 um2 | 6,039,845 um2 | met | sign-off, F8 |
-| Clock-pin slew | 150 ps | 80.3 ps | met | sign-off `clocks`, F8 |
-| Hold buffers | under 8% of cell area (after ECO) | 0.82% (1,218 cells) in the base | met | `make checks`, F8 |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.17% (2.06 mV), worst rail | met | sign-off `ir`, F8 |
-| Routing, antennas, LVS, grid | clean | one Metal5 short (VDD with `net36016` at a strap on the north edge of `u_pinv1`), in routing and LVS; antennas and grid clean | open | sign-off `routing`, `lvs`, `antenna`, `grid`, F8 |
-| DRC, main rules | clean | clean | met | sign-off `drc`, F8 |
-| Nothing of the block in the notch | empty | empty (final rows) | met | `make checks`, F8 |
-| Global-route overflow | none | none | met | F8 |
-| Detailed-route violations | none | 0 reported by the router, but the short above is a real one | open | F8 |
+| Crossings, structure | listed schemes, no latch or loop | pass | met | F9 |
+| Cells | about 143,000 planned, 286,000 allowed | 142,815 | met | sign-off `size`, F9 |
+| Starting utilization over the L | 53% | 52.96% | met | `make checks`, F9 |
+| Setup, func, slow corner, extracted | met | WNS -0.615 ns, 17 endpoints (TNS -3.25 ns), estimator operand registers to partial-product registers across `u_pinv1` | open | sign-off `slack`, F9 |
+| Soft-value budgets and port-register skew | 2.5 ns; 0.5 ns | met (skew 0.413 ns) | met | sign-off `slack`, `clocks`, F9 |
+| Hold, every mode and corner | met | -0.057 ns at fast on 3 endpoints in each mode (the same estimator paths); slow and typical met | open | sign-off `slack`, F9 |
+| Core-net transition and loads | 1.2 ns; Liberty loads | none over | met | sign-off `electrical`, F9 |
+| Die area | at most 6,040,000 um2 | 6,039,845 um2 | met | sign-off, F9 |
+| Clock-pin slew | 150 ps | 116.9 ps | met | sign-off `clocks`, F9 |
+| Hold buffers | under 8% of cell area (after ECO) | 0.87% (1,292 cells) in the base | met | `make checks`, F9 |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.17% (2.07 mV), worst rail | met | sign-off `ir`, F9 |
+| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `lvs`, `antenna`, `grid`, F9 |
+| DRC, main rules | clean | clean | met | sign-off `drc`, F9 |
+| Nothing of the block in the notch | empty | empty (final rows) | met | `make checks`, F9 |
+| Global-route overflow | none | none | met | F9 |
+| Detailed-route violations | none | none | met | F9 |
 | `make signoff` from a clean checkout | runs to the end, status 0 | ran to the end in 5 hours 26 minutes (base built in 3 hours 35 minutes), every own check passed, status 2 on the two verdicts | open | F8 |
 
 After-ECO revision, against its own figures (60 ps hold uncertainty, 0.8 ns
@@ -91,31 +95,29 @@ bad input), and so did `make check-floorplan`, the ECO allowance check with
 its selftest, and both revisions' views with their read-back.
 
 Open, each also in `signoff/pending` or the records of runs/ (`k1` to `k6`
-for each class of violation, `f7`, `m1_m3` and `f8` for the latest rounds):
+for each class of violation, `f7`, `m1_m3`, `f8` and `f9` for the latest
+rounds):
 
-- Setup. -1.908 ns on 98 endpoints in F8. Up to the route repair every stage
-  improved on F7 (-0.68 ns before the repair, 0.00 ns after it in the flow's
-  figures). The repair's hold pass then added about 600 delay cells, and a
-  few of them sit on estimator operand nets whose registers stand south of
-  `u_pinv1` and whose loads stand north of it. Those nets were timed on a
-  straight-line estimate and then routed round the macro (1,390 um of wire
-  for a span of 240 um behind a `dlygate4sd3_1`).
-- Slews and loads. 30 pins over 1.2 ns and 2 loads over in F8, 23 of the
-  pins on four such delay cells' nets, three on estimator leaf clock-buffer
-  inputs and four SRAM data inputs against their own 0.595 ns.
-- Hold. -0.012 ns at fast on 2 endpoints in each mode in F8.
-- Routing and LVS. One Metal5 short in F8, a wrong-way jog of `net36016`
-  across the VDD strap on the north edge of `u_pinv1`. It was made in the
-  route repair's routing, which reported no violation, and DRC passes.
-- The next step for the first three is a repair along the routed wires
-  after the route repair's own incremental route. Why the router left the
-  short uncounted is not yet known. Trial M5 (a second repair on F8's final
-  database in a session of its own) read -2.48 ns after its route, through a
-  delay cell that its design repair took as a buffer. Run again with the
-  delay cells barred (M6), it took setup from -1.908 to -0.630 ns, hold to
-  +0.010 ns and the pins over a limit from 32 to 4 in the flow's extracted
-  figures. What is left is seven delay cells of F8's route repair in series
-  on one operand-to-partial-product path.
+- Slack. F9 misses setup by 0.615 ns on 17 endpoints and hold by 0.057 ns
+  at fast on 3 endpoints in each mode, all on the estimator's paths from
+  its operand registers to its partial-product registers. The operand
+  registers sit south of `u_pinv1` and the partial-product registers north
+  of it. The paths need hold delay, because the capture side is clocked
+  later, and their wires run round the macro. The route repair's hold pass
+  still put delay cells on them, although it now keeps 0.2 ns of setup
+  margin, since it times its own new nets on a placement estimate. Keeping
+  these registers in one room, or the multiplier array on one side of the
+  macro, is the next change, to be judged at global route.
+- F9 closed the rest of the base. The tree stage now gives tree buffers
+  beyond a macro a buffer on their own side, the routed repair puts a
+  repeater on a clock net over its limit, and a second repair on the
+  routed wires (`make route-second`) follows the route stage. Electrical,
+  routing and LVS pass, and F8's Metal5 short is gone. Why the router
+  made that short without counting it is not known.
+- F9's ECO stopped at its first routed repair with EST-0104 ("inconsistent
+  parasitics state"), after the repair had handled two nets. The second
+  repair and trial M7 run the same procedure without it. The cause is not
+  yet found, so F9 has no after-ECO figures and the ECO is open.
 - After-ECO revision. F8's ECO kept within its allowance and passed every
   check but slack and electrical. Its worst setup path runs through a delay
   cell that the script's design repair took as a buffer, because only
@@ -155,7 +157,7 @@ database. `.ci/run` installs what it needs and calls it.
 | `make ci` | the CI checks above |
 | `make synth` | flat synthesis to `build/flow/1_synth.v` |
 | `make place` | floorplan, global and detailed placement, with timing reports |
-| `make clock-tree`, `make route-global`, `make route`, `make final` | the later stages, each saving its database; `route` also runs the repair after routing in the same session, and `final` writes the GDS |
+| `make clock-tree`, `make route-global`, `make route`, `make route-second`, `make final` | the later stages, each saving its database; `route` also runs the repair after routing in the same session, `route-second` repairs again on those wires extracted in a session of their own, and `final` writes the GDS |
 | `make signoff` | the whole flow, the after-ECO revision, `signoff run` on both configurations, the views of both revisions and the own checks; status 0 only when both verdicts are SIGNOFF PASS and every own check passes |
 | `make checks`, `make checks-selftest` | scan shift, four-state, utilization, hold-buffer and well checks, and their selftests |
 | `make views` | hand-off views of both revisions into `build/flow/views` and `build/flow/eco/views`, read back |
