@@ -174,7 +174,12 @@ Base sign-off
 
 The three failures are F8's pending rows, now removed. Clocks, DRC, IR
 drop, antennas, equivalence and the netlist-to-RTL check pass.
-``runs/signoff.csv`` comes from this run.
+``runs/signoff.csv`` comes from this run. Every own check of the base lane
+passed: scan shift through all eight chains, four-state simulation,
+utilization (52.96%), hold-buffer share (0.87%, 1,292 cells), wells, the
+floorplan check and the base views with their read-back. ``make signoff``
+ended with status 2 after 1 h 39 min, on the base verdict and on the
+after-ECO lane, none of whose parts could run without the ECO's database.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +238,9 @@ The ECO stopped at its first routed repair:
 A probe with a print per net showed the error while the repair handled the
 second net (``net32830``, driven by ``place32830``) after the first
 (``net46400``, driven by ``hold46408``). Moving the clock nets' marking
-ahead of the extraction's reading did not change it. F8's ECO, M7 and the
+ahead of the extraction's reading did not change it, and neither did the
+routed repair of ``332a0c6``, from before the repeater for clock nets. F8's
+ECO, M7 and the
 second repair ran the same procedure without it. The likely cause is a
 size change by the database (``swapMaster``) on a cell whose nets carry
 estimated rather than extracted parasitics, which leaves them stale for the

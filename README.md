@@ -87,12 +87,14 @@ unit with all eight SRAMs, the self-checking bench, coverage and mutants in
 CI, and the flow from synthesis to GDS as scripted stages, with the repair
 after routing in the route stage's own session. Synthesis keeps the RTL's
 state encoding, so the routed netlist is proved against the RTL. The RTL is
-frozen. The clock tree is closed in F8: no clock pin over 150 ps and the
-port-register skew met, in both revisions. In F8 every own check passed
-(`make checks`: scan shift through all eight chains, four-state simulation,
-utilization, hold-buffer share, wells, each with a selftest that fails on a
-bad input), and so did `make check-floorplan`, the ECO allowance check with
-its selftest, and both revisions' views with their read-back.
+frozen. The clock tree is closed: no clock pin over 150 ps and the
+port-register skew met, in F8's both revisions and in F9's base. In F9 the
+base also meets every electrical limit and routes clean (no short), and
+every own check passed (`make checks`: scan shift through all eight chains,
+four-state simulation, utilization, hold-buffer share, wells, each with a
+selftest that fails on a bad input), as did `make check-floorplan` and the
+base views with their read-back. The ECO allowance check and the after-ECO
+views last ran in F8, where they passed.
 
 Open, each also in `signoff/pending` or the records of runs/ (`k1` to `k6`
 for each class of violation, `f7`, `m1_m3`, `f8` and `f9` for the latest
