@@ -244,8 +244,14 @@ ECO, M7 and the
 second repair ran the same procedure without it. The likely cause is a
 size change by the database (``swapMaster``) on a cell whose nets carry
 estimated rather than extracted parasitics, which leaves them stale for the
-next buffer insertion, but this was not shown. The after-ECO revision, its
-sign-off and its views were therefore not built in F9.
+next buffer insertion, but this was not shown. A third probe printed each
+step: the repair upsized ``hold46408`` in place (``swapMaster``), then
+upsized ``place32830``, found that it no longer fitted and put it back, and
+the buffer insertion that followed stopped with EST-0104. So the size
+changes that the repair makes through the database, before any insertion,
+leave the parasitics marked stale. The routed repair must make them through
+the resizer, or bring the parasitics up to date after them. The after-ECO
+revision, its sign-off and its views were therefore not built in F9.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
