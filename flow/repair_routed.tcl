@@ -514,7 +514,13 @@ proc repair_routed {records slew_margin {rounds 4}} {
 # Opens a repair on a routed database whose extraction is read from file.
 # Fill goes and the incremental route opens before any parasitics are set,
 # because the repair refuses parasitics that an edit has made stale (EST-0104).
-# Nets that the repair makes are timed on placement estimates.
+# Nets that the repair makes are timed on placement estimates, so placement
+# is named as the source of parasitics, but no net is estimated. An estimate
+# of the whole design would also set the estimator to watch every edit from
+# then on until the resizer's first command, and a cell that the routed repair
+# resized in place before any buffer was inserted then left its nets marked
+# stale: F9's ECO stopped at its first buffer with EST-0104. The resized
+# cell's nets keep their extracted wires, which did not change.
 proc start_routed_repair {spef stage} {
   global route_adjustments
   foreach {layer adjustment} $route_adjustments {
@@ -522,7 +528,7 @@ proc start_routed_repair {spef stage} {
   }
   remove_fillers
   global_route -start_incremental
-  estimate_parasitics -placement
+  est::set_parasitics_src placement
   read_corner_spef $spef
   report_stage $stage
 }
