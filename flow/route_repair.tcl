@@ -16,10 +16,11 @@ write_spef $result_dir/5_route_repair.before.spef
 remove_fillers
 global_route -start_incremental
 
-# Placement estimates first, so that the nets which the repair changes are
-# timed on them instead of bare pins. The extracted values then replace them
-# on every routed net.
-estimate_parasitics -placement
+# Placement is named as the source of parasitics, so that the nets which the
+# repair changes are timed on placement estimates instead of bare pins, and
+# every routed net is timed on its extracted values. The design as a whole is
+# not estimated, for the reason given at start_routed_repair.
+est::set_parasitics_src placement
 read_corner_spef $result_dir/5_route_repair.before.spef
 report_stage 5_route_repair_before
 
