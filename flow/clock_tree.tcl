@@ -17,55 +17,9 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Obstruction awareness is on. Without it the tree builder put branch
-# buffers on both sides of a table macro, and the router took each 300 um
-# net round the macro's end: in Z1 the read registers of u_pinv0 saw clock
-# slews of 2.7 ns and the estimator lost 1.5 ns at global route. With it,
-# on the same placement, global route read -0.18 ns (Z2). In R3b, before the
-# traceback room was capped, it had put leaf buffers up to 250 um from their
-# sinks beside the notch.
-#
-# Branch points get buffers too. With buffers only every 400 um, the root of
-# a small gated subtree drove all its leaf buffers over bare wire, up to 32 of
-# them against the fanout limit of 8. The registers' clock arrivals spread
-# over 1.26 ns then, and over 0.64 ns with buffers at branch points.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance \
-  -branching_point_buffers_distance $cts_branch_buffer_distance \
-  -repair_clock_nets -obstruction_aware
-
-# The tree builder leaves some of its buffers over a macro or outside the
-# core (F9: one at -0.5 um), and the passes below judge sides of a macro
-# from cell positions, so the tree is legalized first
-detailed_placement -max_displacement $detail_max_displacement
-
-# Each clock gate goes beside the buffers that its output drives, where the
-# tree builder rooted its subtree. The gate is an X1 cell, and where placement
-# had left it, it drove up to 400 um of wire to that root (0.8 to 2.3 ns).
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-    incr count
-  }
-  $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
-}
-
-# Every register and clock gate hangs on a short net. The tree builder leaves
-# a few of them on upper nets, whose 0.5 pF of wire gave those clock pins
-# slews over 1 ns at the typical corner (F4), where their routes had
-# detoured to 2 mm, and a gate moved above leaves its clock pin at the end of
-# a long leaf wire. On any clock net whose pins span more than the limit,
-# each group of sinks within one cluster diameter gets a leaf buffer of its
-# own beside it.
+# Helpers for the passes round the tree: sides of a macro are judged from
+# pin positions, and a connection is blocked when both of its L-shaped
+# routes cross a macro.
 proc tree_cell {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]}]
@@ -106,6 +60,145 @@ proc blocked {x1 y1 x2 y2} {
     ([segment_crosses_macro $x1 $y1 $x1 $y2] || [segment_crosses_macro $x1 $y2 $x2 $y2])}]
 }
 
+# A unit clock whose registers lie on both sides of a macro gets a buffer for
+# each side's registers before the tree is built, so that the tree builder
+# makes a tree on each side and balances the two. Built as one tree, the
+# estimator's clock crossed u_pinv1 at three levels in F9, each branch wire
+# routed round the macro's east end and given a buffer on the far side
+# afterwards. The partial-product registers north of the macro then saw their
+# clock 0.93 ns after the operand registers south of it that feed them (1.32 ns
+# once the route repair had buffered the clock), the route repair filled the
+# gap with delay cells, and their setup paths missed by 0.62 ns. The tree
+# builder's estimate of each wire is a straight line, so one crossing that it
+# can balance replaces three that it could not see. A macro splits a clock
+# when at least cts_side_group_min registers lie over it and as many under
+# it, within its width. Registers beyond its ends join the nearer side.
+proc macro_side_groups {entries} {
+  global macro_boxes cts_side_group_min
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    set above {}
+    set below {}
+    set beyond {}
+    foreach entry $entries {
+      lassign $entry object x y
+      if {$x > $left && $x < $right && $y >= $top} {
+        lappend above $entry
+      } elseif {$x > $left && $x < $right && $y <= $bottom} {
+        lappend below $entry
+      } else {
+        lappend beyond $entry
+      }
+    }
+    if {[llength $above] < $cts_side_group_min || [llength $below] < $cts_side_group_min} continue
+    set centres {}
+    foreach group [list $above $below] {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    lassign $centres north south
+    foreach entry $beyond {
+      lassign $entry object x y
+      if {abs($x - [lindex $north 0]) + abs($y - [lindex $north 1]) <= abs($x - [lindex $south 0]) + abs($y - [lindex $south 1])} {
+        lappend above $entry
+      } else {
+        lappend below $entry
+      }
+    }
+    return [list $above $below]
+  }
+  return {}
+}
+
+set side_buffers 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set entries {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    lassign [pin_location $iterm] x y
+    lappend entries [list $iterm $x $y]
+  }
+  foreach group [macro_side_groups $entries] {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach entry $group {
+      lassign $entry sink x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $clock_side_buffer -net [$net getName] -load_pins $pins \
+      -buffer_name "clkside_$side_buffers" -net_name "clknet_side_$side_buffers" \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    puts [format "Clock side buffer clkside_%d: %d registers of %s at (%.0f %.0f)" $side_buffers $count [$net getName] \
+      [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    incr side_buffers
+  }
+}
+puts "Clock side buffers: $side_buffers"
+detailed_placement -max_displacement $detail_max_displacement
+
+# Obstruction awareness is on. Without it the tree builder put branch
+# buffers on both sides of a table macro, and the router took each 300 um
+# net round the macro's end: in Z1 the read registers of u_pinv0 saw clock
+# slews of 2.7 ns and the estimator lost 1.5 ns at global route. With it,
+# on the same placement, global route read -0.18 ns (Z2). In R3b, before the
+# traceback room was capped, it had put leaf buffers up to 250 um from their
+# sinks beside the notch.
+#
+# Branch points get buffers too. With buffers only every 400 um, the root of
+# a small gated subtree drove all its leaf buffers over bare wire, up to 32 of
+# them against the fanout limit of 8. The registers' clock arrivals spread
+# over 1.26 ns then, and over 0.64 ns with buffers at branch points.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -branching_point_buffers_distance $cts_branch_buffer_distance \
+  -repair_clock_nets -obstruction_aware
+
+# The tree builder leaves some of its buffers over a macro or outside the
+# core (F9: one at -0.5 um), and the passes below judge sides of a macro
+# from cell positions, so the tree is legalized first
+detailed_placement -max_displacement $detail_max_displacement
+
+# Each clock gate goes beside the buffers that its output drives, where the
+# tree builder rooted its subtree. The gate is an X1 cell, and where placement
+# had left it, it drove up to 400 um of wire to that root (0.8 to 2.3 ns).
+# The side buffers go beside their subtrees' roots in the same way.
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell && ![string match clkside_* [$gate getName]]} continue
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr count
+  }
+  $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Every register and clock gate hangs on a short net. The tree builder leaves
+# a few of them on upper nets, whose 0.5 pF of wire gave those clock pins
+# slews over 1 ns at the typical corner (F4), where their routes had
+# detoured to 2 mm, and a gate moved above leaves its clock pin at the end of
+# a long leaf wire. On any clock net whose pins span more than the limit,
+# each group of sinks within one cluster diameter gets a leaf buffer of its
+# own beside it.
 set leaf_limit [expr {$cts_cluster_diameter * $dbu}]
 set leaf_count 0
 

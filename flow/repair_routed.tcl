@@ -120,6 +120,24 @@ proc routed_violators {} {
     }
     dict set nets $key $entry
   }
+
+  # Clock nets over the flow's clock-net transition, which is tighter than
+  # the constraints' limit (see clock_net_transition in settings.tcl)
+  global clock_net_transition
+  foreach db_net [[ord::get_db_block] getNets] {
+    if {[$db_net getSigType] ne "CLOCK" || [$db_net isSpecial]} continue
+    set net [get_nets -quiet [$db_net getName]]
+    if {$net eq "" || [dict exists $nets [get_full_name $net]]} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[sta::Pin_is_driver $pin]} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $clock_net_transition} {
+      dict set nets [get_full_name $net] [dict create net $net slew_limit $clock_net_transition over_load 0 \
+        ratio [expr {$worst / $clock_net_transition}] clock_limit 1]
+    }
+  }
   set ranked {}
   dict for {key entry} $nets {
     lappend ranked [list [dict get $entry ratio] $entry]
@@ -372,6 +390,7 @@ proc repair_routed {records slew_margin {rounds 4}} {
     # A net over its load limit alone is held to the tightest slew limit
     set tightest 1e9
     foreach entry $violators {
+      if {[dict exists $entry clock_limit]} continue
       set tightest [expr {min($tightest, [dict get $entry slew_limit])}]
     }
     set changed 0
@@ -385,7 +404,10 @@ proc repair_routed {records slew_margin {rounds 4}} {
       set driver_iterm [sta::sta_to_db_pin $driver]
       set inst [$driver_iterm getInst]
       set master [$inst getMaster]
-      set slew_limit [expr {min([dict get $entry slew_limit], $tightest)}]
+      set slew_limit [dict get $entry slew_limit]
+      if {![dict exists $entry clock_limit]} {
+        set slew_limit [expr {min($slew_limit, $tightest)}]
+      }
       set target [expr {$slew_limit * (1 - $slew_margin / 100.0)}]
       set over_load [dict get $entry over_load]
       set ours [expr {![dict exists $records [$inst getName]]}]

@@ -136,12 +136,26 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# A unit clock split by a macro gets a buffer for each side before the tree
+# is built (see the tree stage). The tree builder skips a net that already
+# holds a buffer of its own list (CTS-0105), so the side buffer is a buf_2,
+# which it treats as a sink with a subtree of its own, as it does a clock
+# gate.
+set cts_side_group_min 32
+set clock_side_buffer sg13g2_buf_2
 # Sinks on clock nets that span more than 300 um get a leaf buffer. Such a
 # net, routed with a detour of three times its span, has about 1 mm of wire
 # and 100 ps of RC delay, which is the slew limit of 150 ps at the typical
 # corner with the driver's share. In run Y this took 271 buffers for 367 of
 # the 12,500 sinks.
 set clock_leaf_buffer sg13g2_buf_8
+# The flow builds and repairs clock nets to the after-ECO transition of
+# 0.8 ns, not the base's 1.2 ns, because the ECO keeps the tree as it is. On
+# F9's base the ECO left eight leaf-buffer inputs of the tree between 0.81 and
+# 0.88 ns at the slow corner, which it may not touch (E5). The limit is the
+# flow's own: the routed repairs hold clock nets to it (repair_routed.tcl),
+# and it is not written into the constraints file.
+set clock_net_transition 0.8
 set clock_sink_span_limit 300
 # Buffers every 100 um made the trellis subtree 15 levels deep across its
 # 1.8 mm; at 400 um it is 6 to 7 levels and the tree 1 ns shorter.
