@@ -613,6 +613,27 @@ way, so an inner tree net never crosses a macro with more than one buffer
 input at its far end. In run F8 an estimator branch drove three leaf
 buffers behind ``u_pinv1`` over 1.5 ns slews, and their registers were
 clocked 1.15 ns after the operand registers that fed them.
+A unit clock whose registers lie both over and under one macro, at least 32
+on each side within the macro's width, gets a buffer (``sg13g2_buf_2``) for
+each side's registers before the tree is built. Registers beyond the
+macro's ends join the nearer side. The tree builder then builds a tree on
+each side and balances the two, and only the clock gate's net crosses the
+macro. Built as one tree over both sides of ``u_pinv1``, the estimator's
+clock crossed the macro at three levels, each crossing routed round the
+macro's east end and given a buffer on the far side afterwards, none of
+which the tree builder's straight-line estimate saw. At global route its
+partial-product registers were clocked up to 2.9 ns after the operand
+registers that feed them (run F9). With the split, on the same placement,
+both groups arrive within 0.3 ns of each other (trial T1). The buffer is a
+``sg13g2_buf_2``, because the tree builder skips a net that already holds a
+buffer from its own list (CTS-0105).
+
+Clock nets are repaired to 0.8 ns of transition at the slow corner, the
+after-ECO limit, and not to the 1.2 ns that the base's constraints give.
+The ECO keeps the tree as it is, so a clock net over 0.8 ns in the base
+could never meet the after-ECO figure. On F9's base the ECO left seven leaf
+buffer inputs between 0.80 and 0.88 ns (trial E5).
+
 The tree is built on the placed design with the macros' clock pins left
 out, and each macro is then hung on the tree at the point that gives it the
 0.5 ns advance.

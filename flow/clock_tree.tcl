@@ -60,6 +60,26 @@ proc blocked {x1 y1 x2 y2} {
     ([segment_crosses_macro $x1 $y1 $x1 $y2] || [segment_crosses_macro $x1 $y2 $x2 $y2])}]
 }
 
+# A buffer of the given cell at the centre of a group of {sink x y} entries,
+# driving those sinks from the net. Returns the centre in um.
+proc group_buffer {net group cell buffer_name net_name} {
+  global dbu
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach entry $group {
+    lassign $entry sink x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+  }
+  set count [llength $group]
+  set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+  insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
+    -buffer_name $buffer_name -net_name $net_name -location $location
+  return $location
+}
+
 # A unit clock whose registers lie on both sides of a macro gets a buffer for
 # each side's registers before the tree is built, so that the tree builder
 # makes a tree on each side and balances the two. Built as one tree, the
@@ -128,21 +148,9 @@ foreach gate [$block getInsts] {
     lappend entries [list $iterm $x $y]
   }
   foreach group [macro_side_groups $entries] {
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    foreach entry $group {
-      lassign $entry sink x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-    }
-    set count [llength $group]
-    insert_buffer -buffer_cell $clock_side_buffer -net [$net getName] -load_pins $pins \
-      -buffer_name "clkside_$side_buffers" -net_name "clknet_side_$side_buffers" \
-      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
-    puts [format "Clock side buffer clkside_%d: %d registers of %s at (%.0f %.0f)" $side_buffers $count [$net getName] \
-      [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    lassign [group_buffer $net $group $clock_side_buffer "clkside_$side_buffers" "clknet_side_$side_buffers"] x y
+    puts [format "Clock side buffer clkside_%d: %d registers of %s at (%.0f %.0f)" $side_buffers [llength $group] \
+      [$net getName] $x $y]
     incr side_buffers
   }
 }
@@ -232,19 +240,7 @@ proc place_clusters {entries} {
 proc leaf_buffers {net entries} {
   global clock_leaf_buffer dbu leaf_count
   foreach cluster [place_clusters $entries] {
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    foreach entry $cluster {
-      lassign $entry sink x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-    }
-    set count [llength $cluster]
-    insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -load_pins $pins \
-      -buffer_name "clkleaf_$leaf_count" -net_name "clknet_sinks_$leaf_count" \
-      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    group_buffer $net $cluster $clock_leaf_buffer "clkleaf_$leaf_count" "clknet_sinks_$leaf_count"
     incr leaf_count
   }
 }

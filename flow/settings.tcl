@@ -149,12 +149,12 @@ set clock_side_buffer sg13g2_buf_2
 # corner with the driver's share. In run Y this took 271 buffers for 367 of
 # the 12,500 sinks.
 set clock_leaf_buffer sg13g2_buf_8
-# The flow builds and repairs clock nets to the after-ECO transition of
-# 0.8 ns, not the base's 1.2 ns, because the ECO keeps the tree as it is. On
-# F9's base the ECO left eight leaf-buffer inputs of the tree between 0.81 and
+# The routed repairs hold clock nets to the after-ECO transition of 0.8 ns,
+# not the base's 1.2 ns, because the ECO keeps the tree as it is. On F9's
+# base the ECO left seven leaf-buffer inputs of the tree between 0.80 and
 # 0.88 ns at the slow corner, which it may not touch (E5). The limit is the
-# flow's own: the routed repairs hold clock nets to it (repair_routed.tcl),
-# and it is not written into the constraints file.
+# flow's own (repair_routed.tcl) and is not written into the constraints
+# file.
 set clock_net_transition 0.8
 set clock_sink_span_limit 300
 # Buffers every 100 um made the trellis subtree 15 levels deep across its
