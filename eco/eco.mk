@@ -3,7 +3,7 @@
 ECO_OUT := $(OUT)/eco
 ECO_CONFIG := signoff/fruitane_jdm_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/eco
-ECO_SCRIPTS := eco/eco.tcl flow/repair_routed.tcl eco/fruitane_jdm_eco.sdc constraints/fruitane_jdm.sdc $(COMMON)
+ECO_SCRIPTS := eco/eco_common.tcl flow/repair_routed.tcl eco/fruitane_jdm_eco.sdc constraints/fruitane_jdm.sdc $(COMMON)
 
 .PHONY: eco eco-reports signoff-eco check-eco-allowance check-eco-allowance-selftest eco-limits
 
@@ -12,8 +12,16 @@ eco: $(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco.v $(ECO_OUT)/7_eco.def $(ECO_OUT)/7_e
 $(ECO_OUT)/6_final.spef: $(OUT)/6_final.odb flow/extract.tcl $(COMMON)
 	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,7_eco_extract_base)
 
-$(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco.def $(ECO_OUT)/7_eco.v &: $(OUT)/6_final.odb $(ECO_OUT)/6_final.spef $(ECO_SCRIPTS)
-	$(call run_stage,$(OPENROAD) eco/eco.tcl,7_eco)
+# First pass on the base's extracted wires, second pass on its own
+$(ECO_OUT)/7_eco_first.odb: $(OUT)/6_final.odb $(ECO_OUT)/6_final.spef eco/eco.tcl $(ECO_SCRIPTS)
+	$(call run_stage,$(OPENROAD) eco/eco.tcl,7_eco_first)
+
+$(ECO_OUT)/7_eco_first.spef: $(ECO_OUT)/7_eco_first.odb flow/extract.tcl $(COMMON)
+	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,7_eco_first_extract)
+
+$(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco.def $(ECO_OUT)/7_eco.v &: $(ECO_OUT)/7_eco_first.odb $(ECO_OUT)/7_eco_first.spef \
+  eco/eco_second.tcl $(ECO_SCRIPTS)
+	$(call run_stage,$(OPENROAD) eco/eco_second.tcl,7_eco_second)
 
 # The layout tool finds its LEF files relative to the DEF's folder, so the
 # ECO's folder gets a technology file of its own

@@ -485,6 +485,46 @@ records.
      - clean
      - 2.42
      - ``f9_tree_and_second_repair.rst``
+   * - H1
+     - F9's ``5_route_detail.odb``, the route repair's steps without the incremental route, with and without a hold pass at the registers' outputs, two and three threads
+     - probe: the pass found 6 registers to take 10 delay cells, no change
+     - -0.04
+     - -0.04
+     -
+     -
+     -
+     -
+     - ``t1_estimator_clock_sides.rst``
+   * - T1
+     - F9's placement, tree and global-route stages of ``77d08d8`` (a tree on each side of a macro), three threads
+     - global route: estimator skew across ``u_pinv1`` gone (partial-product 5.30-5.54 ns against operand 5.25-5.45 ns)
+     - -1.67
+     - -49.06
+     -
+     - 0
+     - not run
+     -
+     - ``t1_estimator_clock_sides.rst``
+   * - E5
+     - ``eco/eco.tcl`` of ``3709b2a`` on F9's base, lane parts by make outside a clean build, four threads
+     - after-ECO sign-off: SIGNOFF OPEN, slack and electrical open
+     - -0.553 (sign-off)
+     - -3.44
+     - met at 60 ps
+     - 0
+     - clean
+     - 2.43
+     - ``e5_e6_eco_on_f9.rst``
+   * - E6
+     - E5's result as the first pass, second pass of ``eco/eco_second.tcl`` (before its hold margin), lane parts by make, four threads
+     - after-ECO sign-off: SIGNOFF OPEN, slack and electrical open; slew misses 60 to 16 pins, setup -0.909 ns
+     - -0.909 (sign-off)
+     - -7.20
+     - -0.015 (fast)
+     - 0
+     - clean
+     - 2.43
+     - ``e5_e6_eco_on_f9.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit
