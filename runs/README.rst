@@ -8,7 +8,10 @@ reached: ideal clocks up to placement, the propagated tree after it, and
 global-route parasitics at global route. Hold is the worst hold slack of the
 flow's report at that stage (both corners, ``scan_en`` free), before any hold
 repair up to placement. Sign-off's own figures are in ``signoff.csv`` and the
-records.
+records. In ``signoff.csv`` the rows of ``fruitane_jdm`` come from F10's
+base lane and those of ``fruitane_jdm_eco`` from F8's after-ECO lane, the
+last one of a ``make signoff`` to finish; written by ``signoff run
+--record``.
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +528,16 @@ records.
      - clean
      - 2.43
      - ``e5_e6_eco_on_f9.rst``
+   * - F10
+     - ``make signoff`` from a clean checkout of ``3709b2a``, 10 threads
+     - base sign-off: SIGNOFF FAIL on electrical (two pins at 1.207 ns, one SRAM output at 64.98 fF), slack open on one endpoint; the after-ECO lane still running at the landing
+     - -0.235 (sign-off)
+     - -0.23
+     - met
+     - 0
+     - clean
+     - 2.40
+     - ``f10_full_signoff.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit
