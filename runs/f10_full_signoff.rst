@@ -84,3 +84,11 @@ register tree (``clkleaf_10845818`` 0.446 ns, ``clkleaf_10645816`` 0.444 ns,
 5.92 ns against the launch clock's 5.18 ns. The route repair filled the
 0.74 ns with six delay cells on the operand path (4.3 ns at slow). The side
 split of ``77d08d8`` (trial T1) is meant to remove that crossing.
+
+Own checks of the base lane, in the same run: ``make checks`` (scan shift
+through all eight chains, four-state simulation, utilization 52.96% at the
+start and 60.39% final, hold buffers 0.53% of cell area with 773 cells,
+wells), ``make check-floorplan`` and the base views with their LEF, Liberty
+and timing read-back all passed. The base lane's only failed part is the
+sign-off verdict. The after-ECO lane (the one-pass ECO of ``3709b2a``) was
+still running when this record was written, so it has no figures here.

@@ -78,7 +78,7 @@ a clean build:
 | Added or resized, moved | at most 3%, 1% | E5: 0.57%, none moved; E6: 0.61% (921 added, 159 resized), none moved | met | `make check-eco-allowance`, E5, E6 |
 | Hold buffers | under 8% of cell area | 0.95% (1,415 cells) | met | `make check-eco-allowance`, E6 |
 | DRC, LVS, routing, antennas, drop | clean; 3% | clean; 0.17% | met | sign-off, E5, E6 |
-| Views with read-back | built, read back | last built in F8 | open | `make views`, F8 |
+| Views with read-back | built, read back | base: pass (F10); after-ECO: last built in F8 | open | `make views`, F10, F8 |
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 The outline is fixed at R4's (bounding core 2,999.52 x 1,999.62 um) and no
@@ -97,7 +97,8 @@ its 150 ps bar and the port-register skew. F10's base meets hold in every
 mode and corner, routes clean and passes DRC, LVS, drop and equivalence,
 and every own check of its base lane passed (`make checks`: scan shift
 through all eight chains, four-state simulation, utilization, hold-buffer
-share, wells; and `make check-floorplan`).
+share, wells; `make check-floorplan`; and the base views with their
+LEF, Liberty and timing read-back).
 
 Open, each also in `signoff/pending` or the records of runs/ (`k1` to `k6`
 for each class of violation, `f8`, `f9`, `t1` and `f10` for the latest
