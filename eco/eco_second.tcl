@@ -12,15 +12,16 @@ repair_routed $routed $route_repair_slew_margin
 unset_dont_use $weak_buffers
 report_stage 7_eco_second_repair_design
 
-# Hold in each sign-off mode on the routed wires, keeping 0.2 ns of setup
-# margin for the new cells' own wires, as the base's route repair does. In E6
-# this pass kept none, and one of its seven hold cells (hold48861) was routed
-# to a slew of 1.53 ns into the estimator's multiplier, where setup went from
-# -0.55 to -0.91 ns.
+# Hold in each sign-off mode on the routed wires, never at the cost of setup
+# as the pass times it. Its new cells' wires are timed on a placement
+# estimate: in E6 one of its seven hold cells (hold48861) was routed to a
+# slew of 1.53 ns into the estimator's multiplier, where setup went from
+# -0.55 to -0.91 ns. With a setup margin of 0.2 ns it still inserted seven
+# cells and matched E6's figures (E7), so no margin is kept.
 foreach mode {func shift} {
   read_constraints $mode
   add_eco_figures
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.2 -max_buffer_percent 1
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
   report_stage 7_eco_second_hold_$mode
 }
 repair_routed $routed $route_repair_slew_margin

@@ -519,7 +519,7 @@ last one of a ``make signoff`` to finish; written by ``signoff run
      - 2.43
      - ``e5_e6_eco_on_f9.rst``
    * - E6
-     - E5's result as the first pass, second pass of ``eco/eco_second.tcl`` (before its hold margin), lane parts by make, four threads
+     - E5's result as the first pass, second pass of ``eco/eco_second.tcl``, lane parts by make, four threads
      - after-ECO sign-off: SIGNOFF OPEN, slack and electrical open; slew misses 60 to 16 pins, setup -0.909 ns
      - -0.909 (sign-off)
      - -7.20
@@ -527,6 +527,16 @@ last one of a ``make signoff`` to finish; written by ``signoff run
      - 0
      - clean
      - 2.43
+     - ``e5_e6_eco_on_f9.rst``
+   * - E7
+     - as E6, with 0.2 ns of setup margin in the second pass's hold repair
+     - flow's figures equal to E6's; sign-off not finished at the landing
+     -
+     -
+     -
+     -
+     -
+     -
      - ``e5_e6_eco_on_f9.rst``
    * - F10
      - ``make signoff`` from a clean checkout of ``3709b2a``, 10 threads

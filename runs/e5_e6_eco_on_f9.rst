@@ -169,5 +169,12 @@ estimator's operand paths, whose setup went from -0.55 to -0.91 ns. The
 pass's reroute of 2,355 nets also left ``burst_bank`` to ``est_bank``
 0.015 ns short of hold at fast. The second pass times its own new cells on
 a placement estimate, as the first pass does, so whatever it adds can miss
-in the same way. Its hold repair now keeps 0.2 ns of setup margin, as the
-base's route repair does. That change has not been run.
+in the same way.
+
+E7 ran the second pass again on E5's result with 0.2 ns of setup margin in
+its hold repair, as the base's route repair keeps. It also inserted seven
+hold cells and matched E6 in every summary figure of its log (56 cells
+added, 4 resized, 2,355 nets touched), so the margin is not kept. Its
+sign-off had not finished at the landing. A last pass that adds no hold
+cells, or a look at the new cells' routed wires before they are kept, is
+what the ECO still needs.

@@ -63,9 +63,8 @@ the ECO's second pass (see "What is closed and open").
 
 After-ECO revision, against its own figures (60 ps hold uncertainty, 0.8 ns
 transition), from trials E5 (the ECO's first pass of `3709b2a` on F9's
-base) and E6 (the second pass of `6d716a5`, before its hold repair kept a
-setup margin, on E5's result), each signed off by `make signoff-eco` outside
-a clean build:
+base) and E6 (the second pass of the head's `eco/eco_second.tcl` on E5's
+result), each signed off by `make signoff-eco` outside a clean build:
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -127,8 +126,8 @@ rounds, `e5_e6` for the ECO):
   estimator watching edits, so in-place resizes marked their nets stale.
   The ECO now runs in two passes (`6d716a5`). E6 showed the second pass
   taking slew misses from 60 to 16 pins, but one of its own hold cells
-  was routed long and took setup to -0.909 ns; its hold repair now keeps a
-  setup margin, not yet run (trial E7 was running at this landing). Seven
+  was routed long and took setup to -0.909 ns. With a setup margin in its
+  hold repair it matched E6's figures (trial E7), so none is kept. Seven
   clock-tree pins between 0.80 and 0.88 ns can only be fixed in the base,
   whose routed repairs now hold clock nets to 0.8 ns (`77d08d8`, not yet
   run). The ECO cannot meet setup while the base misses it.
