@@ -24,14 +24,14 @@ The base figures are from run F10, `make signoff` at 10 threads from a clean
 checkout of `3709b2a`, with version 1.6d of the sign-off command. Its base
 verdict is SIGNOFF FAIL: 27 checks passed, slack is open on one endpoint
 (-0.235 ns), and electrical failed on two pins 7 ps over the slew limit and
-one SRAM output 0.98 fF over its load limit. The failures arose after the
-last repair, and no pending row covered electrical, so it failed rather than
-stayed open; it has a pending row now. F10's after-ECO lane was still
-running at this landing (see the closing state below), so the after-ECO
-table comes from trials E5 and E6 on F9's base, run outside a clean build.
-Nothing is signed off. The head (`6d716a5` and later) carries changes that
-F10 does not: the clock tree's side split, clock nets held to 0.8 ns, and
-the ECO's second pass (see "What is closed and open").
+one SRAM output 0.98 fF over its load limit. The slew misses arose after
+the last repair, the load sits at the limit in the flow's own timing, and no
+pending row covered electrical, so it failed rather than stayed open; it has
+a pending row now. F10's after-ECO lane was still running at this landing,
+so the after-ECO table comes from trials E5 and E6 on F9's base, run outside
+a clean build. Nothing is signed off. The head carries changes that F10 does
+not, from `77d08d8` on: the clock tree's side split, clock nets held to
+0.8 ns, and the ECO's second pass (see "What is closed and open").
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
