@@ -28,7 +28,7 @@ define run_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: synth synth-units floorplan place-global place clock-tree route-global route route-repair route-second final image image-final route-estimate ci-flow check-floorplan \
+.PHONY: synth synth-units floorplan place-global place clock-tree route-global route route-repair route-second route-fix final image image-final route-estimate ci-flow check-floorplan \
 	check-floorplan-selftest clean-flow
 
 synth: $(OUT)/1_synth.v
@@ -72,6 +72,7 @@ route-global: $(OUT)/5_route_global.odb
 route: $(OUT)/5_route_detail.odb
 route-repair: $(OUT)/5_route_repair.odb
 route-second: $(OUT)/5_route_second.odb
+route-fix: $(OUT)/5_route_fix.odb
 final: $(OUT)/6_final.odb $(OUT)/6_final.gds
 
 $(OUT)/5_route_global.odb: $(OUT)/4_clock_tree.odb flow/route_global.tcl $(COMMON)
@@ -90,7 +91,15 @@ $(OUT)/5_route_second.odb: $(OUT)/5_route_repair.odb $(OUT)/5_route_repair.spef 
   flow/repair_routed.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/route_second_repair.tcl,5_route_second)
 
-$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_route_second.odb flow/final.tcl $(COMMON)
+# The last routed pass reads the second repair's wires, extracted the same way
+$(OUT)/5_route_second.spef: $(OUT)/5_route_second.odb flow/extract.tcl $(COMMON)
+	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,5_route_second_extract)
+
+$(OUT)/5_route_fix.odb: $(OUT)/5_route_second.odb $(OUT)/5_route_second.spef flow/route_fix.tcl \
+  flow/repair_routed.tcl $(COMMON)
+	$(call run_stage,$(OPENROAD) flow/route_fix.tcl,5_route_fix)
+
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_route_fix.odb flow/final.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
 
 # GDS from the final DEF and the kit's cell and SRAM layouts. The layout tool's

@@ -12,16 +12,23 @@ eco: $(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco.v $(ECO_OUT)/7_eco.def $(ECO_OUT)/7_e
 $(ECO_OUT)/6_final.spef: $(OUT)/6_final.odb flow/extract.tcl $(COMMON)
 	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,7_eco_extract_base)
 
-# First pass on the base's extracted wires, second pass on its own
+# First pass on the base's extracted wires, the second and last on their own
 $(ECO_OUT)/7_eco_first.odb: $(OUT)/6_final.odb $(ECO_OUT)/6_final.spef eco/eco.tcl $(ECO_SCRIPTS)
 	$(call run_stage,$(OPENROAD) eco/eco.tcl,7_eco_first)
 
 $(ECO_OUT)/7_eco_first.spef: $(ECO_OUT)/7_eco_first.odb flow/extract.tcl $(COMMON)
 	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,7_eco_first_extract)
 
-$(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco.def $(ECO_OUT)/7_eco.v &: $(ECO_OUT)/7_eco_first.odb $(ECO_OUT)/7_eco_first.spef \
-  eco/eco_second.tcl $(ECO_SCRIPTS)
+$(ECO_OUT)/7_eco_second.odb: $(ECO_OUT)/7_eco_first.odb $(ECO_OUT)/7_eco_first.spef eco/eco_second.tcl $(ECO_SCRIPTS)
 	$(call run_stage,$(OPENROAD) eco/eco_second.tcl,7_eco_second)
+
+$(ECO_OUT)/7_eco_second.spef: $(ECO_OUT)/7_eco_second.odb flow/extract.tcl $(COMMON)
+	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,7_eco_second_extract)
+
+# Last pass, slews and loads only, on the second pass's wires
+$(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco.def $(ECO_OUT)/7_eco.v &: $(ECO_OUT)/7_eco_second.odb $(ECO_OUT)/7_eco_second.spef \
+  eco/eco_fix.tcl $(ECO_SCRIPTS)
+	$(call run_stage,$(OPENROAD) eco/eco_fix.tcl,7_eco_fix)
 
 # The layout tool finds its LEF files relative to the DEF's folder, so the
 # ECO's folder gets a technology file of its own

@@ -32,7 +32,4 @@ legalize
 report_changes 7_eco_second
 route_touched_nets $routed 7_eco_second legalize
 
-write_db $eco_dir/7_eco.odb
-write_def $eco_dir/7_eco.def
-write_verilog $eco_dir/7_eco.v
-write_verilog -include_pwr_gnd $eco_dir/7_eco.pwr.v
+write_db $eco_dir/7_eco_second.odb

@@ -4,7 +4,7 @@ source flow/common.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-open_stage $result_dir/5_route_second.odb
+open_stage $result_dir/5_route_fix.odb
 global_connect
 check_placement -verbose
 check_power_grid -net VDD

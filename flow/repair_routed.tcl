@@ -87,20 +87,42 @@ proc repair_route_antennas {report legalize route_args} {
 
 # Slews and loads over their limits on the extracted parasitics, by net, worst
 # first. Each entry holds the net, its tightest slew limit, whether its driver
-# is over its capacitance limit, and the worst ratio of value to limit.
-proc routed_violators {} {
-  sta::with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -violators -no_line_splits
-  }
+# is over its capacitance limit, and the worst ratio of value to limit. A pin
+# within the given margin (percent) of its limit counts as over it.
+#
+# The timer's list of violators compares slacks as printed, to two digits, so
+# a pin just over its limit is left out. F10's u_burst_buf1 A_DOUT[5] carried
+# 64.98 fF against 64 fF and was never repaired. The full list is read in ps
+# and fF instead, and each line is held to its own limit here.
+proc routed_violators {{select_margin 0}} {
+  global violator_list_length
+  # The command goes in with its values, because the capture evaluates it
+  # where this proc's variables are not seen and returns nothing on an error
+  set_cmd_units -time ps -capacitance fF
+  sta::with_output_to_variable text \
+    [list report_check_types -max_slew -max_capacitance -max_count $violator_list_length -no_line_splits]
+  set_cmd_units -time ns -capacitance pF
   set nets [dict create]
   set check slew
+  set listed [dict create slew 0 capacitance 0]
+  set last_over 0
   foreach line [split $text \n] {
     if {[regexp {^max slew} $line]} {
       set check slew
     } elseif {[regexp {^max capacitance} $line]} {
       set check capacitance
     }
-    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> name limit value slack]} continue
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((VIOLATED|MET)\)} $line -> name limit value slack]} continue
+    dict incr listed $check
+    set last_over [expr {$limit > 0 && $value > $limit * (1 - $select_margin / 100.0)}]
+    if {[dict get $listed $check] == $violator_list_length && $last_over} {
+      error "routed_violators: all $violator_list_length listed $check pins are within $select_margin% of their limits, so the list is too short"
+    }
+    if {!$last_over} continue
+    if {$check eq "slew"} {
+      set limit [expr {$limit / 1000.0}]
+      set value [expr {$value / 1000.0}]
+    }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} continue
     set net [get_nets -quiet -of_objects $pin]
@@ -133,7 +155,7 @@ proc routed_violators {} {
       if {[sta::Pin_is_driver $pin]} continue
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    if {$worst > $clock_net_transition} {
+    if {$worst > $clock_net_transition * (1 - $select_margin / 100.0)} {
       dict set nets [get_full_name $net] [dict create net $net slew_limit $clock_net_transition over_load 0 \
         ratio [expr {$worst / $clock_net_transition}] clock_limit 1]
     }
@@ -357,7 +379,7 @@ proc routed_cut {db_net source target} {
 # changed. A clock net only gets repeaters, and the cells of the tree keep
 # their size. In F9 the estimator branch clknet_5_7_0 still reached a buffer
 # behind u_pinv1 over 1.4 ns, on a wire routed round the macro's end.
-proc repair_routed {records slew_margin {rounds 4}} {
+proc repair_routed {records slew_margin {rounds 4} {select_margin 0}} {
   global dont_use_cells
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -384,7 +406,7 @@ proc repair_routed {records slew_margin {rounds 4}} {
   set resized 0
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set violators [routed_violators]
+    set violators [routed_violators $select_margin]
     puts "Routed repair round $round: [llength $violators] nets over a limit"
 
     # A net over its load limit alone is held to the tightest slew limit
@@ -525,7 +547,7 @@ proc repair_routed {records slew_margin {rounds 4}} {
     if {$changed == 0} break
   }
 
-  set left [routed_violators]
+  set left [routed_violators $select_margin]
   puts "Routed repair: $resized drivers upsized, $added buffers added, [llength $left] nets still over a limit"
   foreach entry [lrange $left 0 19] {
     puts [format "  %-48s %.2f of its limit" [get_full_name [dict get $entry net]] [dict get $entry ratio]]

@@ -177,3 +177,9 @@ set hold_margin 0.05
 # slews and loads clear of the limits once the changed nets are routed.
 set route_repair_slew_margin 15
 set route_repair_cap_margin 15
+set violator_list_length 5000
+
+# The last routed pass takes nets within this share of their limits (percent).
+# In F10 two pins read 1.207 ns and an SRAM output 64.98 fF at sign-off after
+# the second repair, where the flow's own extraction gave the same values.
+set route_fix_select_margin 2

@@ -1,0 +1,30 @@
+# Last pass on the routed wires, in a session of its own on the second
+# repair's extraction. It adds no hold cells. The second repair's hold pass
+# times its new cells on a placement estimate, and in F10 one of them
+# (hold47409) was routed to 1.207 ns at two loads. This pass only repairs
+# slews and loads, taking every net within a small margin of its limit, so
+# that what it routes again lands clear of the limits.
+source flow/settings.tcl
+source flow/common.tcl
+source flow/repair_routed.tcl
+set_thread_count $::env(THREADS)
+
+set ::clock_tree_built 1
+open_stage $result_dir/5_route_second.odb
+set block [ord::get_db_block]
+start_routed_repair $result_dir/5_route_second.spef 5_route_fix_before
+
+set routed [placement_records]
+
+# Same buffers as the second repair's design pass
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $weak_buffers
+repair_routed $routed $route_repair_slew_margin 4 $route_fix_select_margin
+unset_dont_use $weak_buffers
+report_stage 5_route_fix_changes
+
+legalize_changed_cells $routed
+puts "Last routed pass: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added"
+route_touched_nets $routed 5_route_fix [list detailed_placement -max_displacement $detail_max_displacement]
+
+write_db $result_dir/5_route_fix.odb
