@@ -548,6 +548,26 @@ last one of a ``make signoff`` to finish; written by ``signoff run
      - clean
      - 2.40
      - ``f10_full_signoff.rst``
+   * - T5
+     - ``flow/route_fix.tcl`` of ``251c294`` on F10's ``5_route_second.odb``, then the final stage, four threads
+     - base sign-off of electrical, slack, routing, DRC, LVS, antennas: electrical clean (failed only on its stale pending row), slack open on F10's endpoint
+     - -0.234 (sign-off)
+     - -0.23
+     - met
+     - 0
+     - clean
+     - 2.40
+     - ``t5_t6_last_routed_pass.rst``
+   * - T6
+     - ``eco/eco_fix.tcl`` of ``251c294`` on E6's result, two threads
+     - after-ECO sign-off of electrical, slack, frozen, routing, DRC, LVS, antennas: 7 clock pins over 0.8 ns left of 16 slew misses, setup -0.535 ns, hold -0.014 ns at fast
+     - -0.535 (sign-off)
+     - -3.22 (sign-off)
+     - -0.014 (fast)
+     - 0
+     - clean
+     - 2.43
+     - ``t5_t6_last_routed_pass.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

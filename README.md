@@ -164,11 +164,11 @@ database. `.ci/run` installs what it needs and calls it.
 | `make ci` | the CI checks above |
 | `make synth` | flat synthesis to `build/flow/1_synth.v` |
 | `make place` | floorplan, global and detailed placement, with timing reports |
-| `make clock-tree`, `make route-global`, `make route`, `make route-second`, `make final` | the later stages, each saving its database; `route` also runs the repair after routing in the same session, `route-second` repairs again on those wires extracted in a session of their own, and `final` writes the GDS |
+| `make clock-tree`, `make route-global`, `make route`, `make route-second`, `make route-fix`, `make final` | the later stages, each saving its database; `route` also runs the repair after routing in the same session, `route-second` repairs again on those wires extracted in a session of their own, `route-fix` takes the last slews and loads within 2% of their limits on the second repair's extracted wires without adding hold cells, and `final` writes the GDS |
 | `make signoff` | the whole flow, the after-ECO revision, `signoff run` on both configurations, the views of both revisions and the own checks; status 0 only when both verdicts are SIGNOFF PASS and every own check passes |
 | `make checks`, `make checks-selftest` | scan shift, four-state, utilization, hold-buffer and well checks, and their selftests |
 | `make views` | hand-off views of both revisions into `build/flow/views` and `build/flow/eco/views`, read back |
-| `make eco`, `make signoff-eco`, `make check-eco-allowance` | the after-ECO revision (two passes on the base's routed database, each on its predecessor's extracted wires), its sign-off and its allowance |
+| `make eco`, `make signoff-eco`, `make check-eco-allowance` | the after-ECO revision (three passes on the base's routed database, each on its predecessor's extracted wires, the last one for slews and loads only), its sign-off and its allowance |
 | `make image-final` | picture of the final layout |
 | `make synth-units` | cell counts per unit at two and four states a cycle |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
