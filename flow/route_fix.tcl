@@ -1,9 +1,9 @@
 # Last pass on the routed wires, in a session of its own on the second
 # repair's extraction. It adds no hold cells. The second repair's hold pass
 # times its new cells on a placement estimate, and in F10 one of them
-# (hold47409) was routed to 1.207 ns at two loads. This pass only repairs
-# slews and loads, taking every net within a small margin of its limit, so
-# that what it routes again lands clear of the limits.
+# (hold47409) was routed to 1.207 ns at two loads. This pass repairs slews
+# and loads, taking every net within a small margin of its limit, so that
+# what it routes again lands clear of the limits, and then setup by sizing.
 source flow/settings.tcl
 source flow/common.tcl
 source flow/repair_routed.tcl
@@ -20,6 +20,15 @@ set routed [placement_records]
 set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $weak_buffers
 repair_routed $routed $route_repair_slew_margin 4 $route_fix_select_margin
+
+# Setup by sizing alone, so that every wire keeps its route and only the
+# resized cells' own nets are timed on an estimate. In F12 the second repair
+# left -0.35 ns once its buffers were routed (est_bank to the estimator's
+# operand registers, through a buf_4 on a 285 fF wire and a nand3_1 at the
+# end), where its own timing had read 0.00 ns.
+set route_fix_setup_margin 0.1
+repair_timing -setup -setup_margin $route_fix_setup_margin -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down
 unset_dont_use $weak_buffers
 report_stage 5_route_fix_changes
 
