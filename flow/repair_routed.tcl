@@ -88,14 +88,19 @@ proc repair_route_antennas {report legalize route_args} {
 # Slews and loads over their limits on the extracted parasitics, by net, worst
 # first. Each entry holds the net, its tightest slew limit, whether its driver
 # is over its capacitance limit, and the worst ratio of value to limit. A pin
-# within the given margin (percent) of its limit counts as over it.
+# within the given margin (percent) of its limit counts as over it, and a load
+# within the load margin, which defaults to the same.
 #
 # The timer's list of violators compares slacks as printed, to two digits, so
 # a pin just over its limit is left out. F10's u_burst_buf1 A_DOUT[5] carried
 # 64.98 fF against 64 fF and was never repaired. The full list is read in ps
 # and fF instead, and each line is held to its own limit here.
-proc routed_violators {{select_margin 0}} {
+proc routed_violators {{select_margin 0} {load_margin ""}} {
   global violator_list_length
+  if {$load_margin eq ""} {
+    set load_margin $select_margin
+  }
+  set margins [dict create slew $select_margin capacitance $load_margin]
   # The command goes in with its values, because the capture evaluates it
   # where this proc's variables are not seen and returns nothing on an error
   set_cmd_units -time ps -capacitance fF
@@ -114,9 +119,10 @@ proc routed_violators {{select_margin 0}} {
     }
     if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((VIOLATED|MET)\)} $line -> name limit value slack]} continue
     dict incr listed $check
-    set last_over [expr {$limit > 0 && $value > $limit * (1 - $select_margin / 100.0)}]
+    set margin [dict get $margins $check]
+    set last_over [expr {$limit > 0 && $value > $limit * (1 - $margin / 100.0)}]
     if {[dict get $listed $check] == $violator_list_length && $last_over} {
-      error "routed_violators: all $violator_list_length listed $check pins are within $select_margin% of their limits, so the list is too short"
+      error "routed_violators: all $violator_list_length listed $check pins are within $margin% of their limits, so the list is too short"
     }
     if {!$last_over} continue
     if {$check eq "slew"} {
@@ -379,7 +385,7 @@ proc routed_cut {db_net source target} {
 # changed. A clock net only gets repeaters, and the cells of the tree keep
 # their size. In F9 the estimator branch clknet_5_7_0 still reached a buffer
 # behind u_pinv1 over 1.4 ns, on a wire routed round the macro's end.
-proc repair_routed {records slew_margin {rounds 4} {select_margin 0}} {
+proc repair_routed {records slew_margin {rounds 4} {select_margin 0} {load_margin ""}} {
   global dont_use_cells
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -406,7 +412,7 @@ proc repair_routed {records slew_margin {rounds 4} {select_margin 0}} {
   set resized 0
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set violators [routed_violators $select_margin]
+    set violators [routed_violators $select_margin $load_margin]
     puts "Routed repair round $round: [llength $violators] nets over a limit"
 
     # A net over its load limit alone is held to the tightest slew limit
@@ -547,7 +553,7 @@ proc repair_routed {records slew_margin {rounds 4} {select_margin 0}} {
     if {$changed == 0} break
   }
 
-  set left [routed_violators $select_margin]
+  set left [routed_violators $select_margin $load_margin]
   puts "Routed repair: $resized drivers upsized, $added buffers added, [llength $left] nets still over a limit"
   foreach entry [lrange $left 0 19] {
     puts [format "  %-48s %.2f of its limit" [get_full_name [dict get $entry net]] [dict get $entry ratio]]

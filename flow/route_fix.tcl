@@ -1,9 +1,9 @@
 # Last pass on the routed wires, in a session of its own on the second
 # repair's extraction. It adds no hold cells. The second repair's hold pass
 # times its new cells on a placement estimate, and in F10 one of them
-# (hold47409) was routed to 1.207 ns at two loads. This pass repairs slews
-# and loads, taking every net within a small margin of its limit, so that
-# what it routes again lands clear of the limits, and then setup by sizing.
+# (hold47409) was routed to 1.207 ns at two loads. This pass repairs setup
+# by sizing, and then slews and loads, taking every net within a margin of
+# its limit, so that what it routes again lands clear of the limits.
 source flow/settings.tcl
 source flow/common.tcl
 source flow/repair_routed.tcl
@@ -19,7 +19,6 @@ set routed [placement_records]
 # Same buffers as the second repair's design pass
 set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $weak_buffers
-repair_routed $routed $route_repair_slew_margin 4 $route_fix_select_margin
 
 # Setup by sizing alone, so that every wire keeps its route and only the
 # resized cells' own nets are timed on an estimate. In F12 the second repair
@@ -29,6 +28,14 @@ repair_routed $routed $route_repair_slew_margin 4 $route_fix_select_margin
 set route_fix_setup_margin 0.1
 repair_timing -setup -setup_margin $route_fix_setup_margin -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down
+
+# Slews and loads after the sizing, which adds load. The SRAM outputs drive
+# their read registers at up to 58 fF against 64 fF, and every routed pass
+# routes their nets again, so a small margin is not enough there. In F12 this
+# pass, with a 2% margin and the sizing after it, left u_burst_buf1
+# A_DOUT[35] at 64.19 fF. A load within 10% of its limit gets a buffer at its
+# driver.
+repair_routed $routed $route_repair_slew_margin 4 $route_fix_select_margin $route_fix_load_margin
 unset_dont_use $weak_buffers
 report_stage 5_route_fix_changes
 

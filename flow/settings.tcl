@@ -183,3 +183,4 @@ set violator_list_length 5000
 # In F10 two pins read 1.207 ns and an SRAM output 64.98 fF at sign-off after
 # the second repair, where the flow's own extraction gave the same values.
 set route_fix_select_margin 2
+set route_fix_load_margin 10

@@ -8,7 +8,7 @@ reached: ideal clocks up to placement, the propagated tree after it, and
 global-route parasitics at global route. Hold is the worst hold slack of the
 flow's report at that stage (both corners, ``scan_en`` free), before any hold
 repair up to placement. Sign-off's own figures are in ``signoff.csv`` and the
-records. In ``signoff.csv`` the rows of ``fruitane_jdm`` come from F10's
+records. In ``signoff.csv`` the rows of ``fruitane_jdm`` come from F12's
 base lane and those of ``fruitane_jdm_eco`` from F8's after-ECO lane, the
 last one of a ``make signoff`` to finish; written by ``signoff run
 --record``.
@@ -568,6 +568,26 @@ last one of a ``make signoff`` to finish; written by ``signoff run
      - clean
      - 2.43
      - ``t5_t6_last_routed_pass.rst``
+   * - F12
+     - ``make signoff`` at 12 threads from a clean checkout of ``251c294``, moved to ``a244c11`` in the last routed pass and to ``24e003c`` (pending list only) before sign-off
+     - base sign-off: SIGNOFF FAIL, 26 passed; electrical (one SRAM output at 64.19 fF) and clocks (port-register skew 0.529 ns) failed, slack open on 3 endpoints; the after-ECO lane still running at the landing
+     - -0.332 (sign-off)
+     - -0.61
+     - +0.027 (fast)
+     - 0
+     - clean
+     - 2.42
+     - ``f12_full_signoff.rst``
+   * - T7
+     - ``flow/route_fix.tcl`` of the head (sizing first, loads within 10%) on F12's ``5_route_second.odb``, then the final stage, five threads
+     - base sign-off of electrical, slack, clocks: electrical clean (failed only on F12's pending row), setup -0.118 ns on 4 endpoints, port skew 0.529 ns
+     - -0.118 (sign-off)
+     - -0.21
+     - +0.027 (fast)
+     - 0
+     - not run
+     - 2.42
+     - ``f12_full_signoff.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

@@ -12,72 +12,78 @@ belongs to the chip.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run F10 (`make signoff` from a clean checkout of
-`3709b2a`), drawn by `make image-final` from its final database with the
-supply straps hidden. The SRAMs are the pale green blocks, the notch is the
-dark corner at the top right, and the channelizer pins are the green mark on
-the west edge.
+The routed design of run F12, drawn by `make image-final` from its final
+database with the supply straps hidden. The SRAMs are the pale green
+blocks, the notch is the dark corner at the top right, and the channelizer
+pins are the green mark on the west edge.
 
 ## Targets and results
 
-The base figures are from run F10, `make signoff` at 10 threads from a clean
-checkout of `3709b2a`, with version 1.6d of the sign-off command. Its base
-verdict is SIGNOFF FAIL: 27 checks passed, slack is open on one endpoint
-(-0.235 ns), and electrical failed on two pins 7 ps over the slew limit and
-one SRAM output 0.98 fF over its load limit. The slew misses arose after
-the last repair, the load sits at the limit in the flow's own timing, and no
-pending row covered electrical, so it failed rather than stayed open; it has
-a pending row now. F10's after-ECO lane was still running at this landing,
-so the after-ECO table comes from trials E5 and E6 on F9's base, run outside
-a clean build. Nothing is signed off. The head carries changes that F10 does
-not, from `77d08d8` on: the clock tree's side split, clock nets held to
-0.8 ns, and the ECO's second pass (see "What is closed and open").
+The base figures are from run F12, `make signoff` at 12 threads with
+version 1.6d of the sign-off command, started from a clean checkout of
+`251c294`. Its make was stopped in the last routed pass and moved to
+`a244c11`, which adds sizing to that pass alone, and stopped again after
+the final stage and moved to `24e003c`, which changes only the pending
+list. Every database before the last routed pass is the clean run's own
+(see runs/f12_full_signoff.rst). The base verdict is SIGNOFF FAIL: 26
+checks passed, slack is open on three endpoints (-0.332 ns), electrical
+failed on one SRAM output 0.19 fF over its load limit, and clocks failed on
+one port register 29 ps over the skew limit. Nothing is signed off. The
+head carries a change that F12 does not: the last routed pass sizes for
+setup before its slew and load repair and takes loads within 10% of their
+limits. Trial T7 ran it on F12's second repair, outside make: electrical
+clean, setup -0.118 ns on four endpoints, port-register skew unchanged.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F10 |
-| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F10 |
-| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F10 |
-| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F10 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | met | sign-off `coverage`, F10 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F10 |
-| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F10 |
-| Final netlist to RTL | proved | 7 of 7 items | met | sign-off `rtl`, F10 |
-| Crossings, structure | listed schemes, no latch or loop | pass | met | F10 |
-| Cells | about 143,000 planned, 286,000 allowed | 142,815 | met | sign-off `size`, F10 |
-| Starting utilization over the L | 53% | 52.96% | met | `make checks`, F10 |
-| Setup, func, slow corner, extracted | met | WNS -0.235 ns on 1 endpoint, `u_estimator.operand_user[1][15]` to `partial_sum[54]`: the estimator's register clock crosses `u_pinv1` at three levels and arrives 0.74 ns late, and the route repair's delay cells fill that gap | open | sign-off `slack`, F10 |
-| Soft-value budgets and port-register skew | 2.5 ns; 0.5 ns | met (skew 0.317 ns) | met | sign-off `slack`, `clocks`, F10 |
-| Hold, every mode and corner | met | met, worst +0.018 ns | met | sign-off `slack`, F10 |
-| Core-net transition and loads | 1.2 ns; Liberty loads | 2 pins at 1.207 ns (the net of a delay cell that the second repair added), `u_burst_buf1` `A_DOUT[5]` at 64.98 fF against 64 fF | open | sign-off `electrical`, F10 |
-| Die area | at most 6,040,000 um2 | 6,039,845 um2 | met | sign-off, F10 |
-| Clock-pin slew | 150 ps | 62.5 ps | met | sign-off `clocks`, F10 |
-| Hold buffers | under 8% of cell area (after ECO) | 0.53% (773 cells) in the base | met | `make checks`, F10 |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.17% (2.05 mV), worst rail | met | sign-off `ir`, F10 |
-| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `lvs`, `antenna`, `grid`, F10 |
-| DRC, main rules | clean | clean | met | sign-off `drc`, F10 |
-| Nothing of the block in the notch | empty | empty (final rows) | met | `make checks`, F10 |
-| Global-route overflow | none | none | met | F10 |
-| Detailed-route violations | none | none | met | F10 |
-| `make signoff` from a clean checkout | runs to the end, status 0 | base built in 3 hours 33 minutes; the after-ECO lane was running at this landing | open | F10 |
+| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F12 |
+| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F12 |
+| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F12 |
+| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F12 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | met | sign-off `coverage`, F12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F12 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F12 |
+| Final netlist to RTL | proved | 7 of 7 items | met | sign-off `rtl`, F12 |
+| Crossings, structure | listed schemes, no latch or loop | pass | met | F12 |
+| Cells | about 143,000 planned, 286,000 allowed | 142,815 | met | sign-off `size`, F12 |
+| Starting utilization over the L | 53% | 52.96% | met | `make checks`, F12 |
+| Setup, func, slow corner, extracted | met | WNS -0.332 ns on 3 endpoints, `est_bank` to the estimator's `operand_user[1][58]`, `[62]` and `[60]`: a `buf_4` on a 285 fF wire and a `nand3_1` at the end of a bank-select path; the estimator's partial-product misses of F9 and F10 are gone | open | sign-off `slack`, F12 |
+| Soft-value budgets | 2.5 ns | met | met | sign-off `slack`, F12 |
+| Port-register skew | 0.5 ns | 0.529 ns at `est_cov[235]`, the head of scan chain 7, whose group clock gate sits on the estimator's side tree | open | sign-off `clocks`, F12 |
+| Hold, every mode and corner | met | met, worst +0.027 ns | met | sign-off `slack`, F12 |
+| Core-net transition and loads | 1.2 ns; Liberty loads | no pin over 1.2 ns; `u_burst_buf1` `A_DOUT[35]` at 64.19 fF against 64 fF | open | sign-off `electrical`, F12 |
+| Die area | at most 6,040,000 um2 | 6,039,845 um2 | met | sign-off, F12 |
+| Clock-pin slew | 150 ps | 72.5 ps | met | sign-off `clocks`, F12 |
+| Hold buffers | under 8% of cell area (after ECO) | 1.08% (1,609 cells) in the base | met | `make checks`, F12 |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.24% (2.89 mV), worst rail | met | sign-off `ir`, F12 |
+| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `lvs`, `antenna`, `grid`, F12 |
+| DRC, main rules | clean | clean | met | sign-off `drc`, F12 |
+| Nothing of the block in the notch | empty | empty (final rows) | met | `make checks`, F12 |
+| Global-route overflow | none | none | met | F12 |
+| Detailed-route violations | none | none | met | F12 |
+| `make signoff` from a clean checkout | runs to the end, status 0 | F12 was stopped and moved twice (above); its after-ECO lane was still running at this landing | open | F12 |
 
 After-ECO revision, against its own figures (60 ps hold uncertainty, 0.8 ns
-transition), from trials E5 (the ECO's first pass of `3709b2a` on F9's
-base) and E6 (the second pass of the head's `eco/eco_second.tcl` on E5's
-result), each signed off by `make signoff-eco` outside a clean build:
+transition), from trial T6: the ECO's last pass (`eco/eco_fix.tcl` of
+`251c294`) on E6, whose first two passes ran on F9's base (E5, E6), signed
+off outside a clean build for electrical, slack, frozen, routing, DRC, LVS
+and antennas. Equivalence and the remaining rows are E5's and E6's. F12's
+after-ECO lane, the first on a base with clock nets held to 0.8 ns, was
+still running at this landing.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, func, slow corner | met | E5: -0.553 ns on 18 endpoints, the base's own estimator path; E6: -0.909 ns, behind one of its own hold cells routed to a 1.53 ns slew | open | sign-off `slack`, E5, E6 |
-| Hold at 60 ps, every mode and corner | met | E5: met (+0.012 ns); E6: -0.015 ns at fast on one endpoint | open | sign-off `slack`, E5, E6 |
-| Core-net transition and loads | 0.8 ns; Liberty loads | E5: 60 pins over at slow (worst 1.48 ns), one SRAM output at 66.6 fF; E6: 16 pins (worst 1.54 ns), no load over; 7 of the pins are clock-tree inputs at 0.80 to 0.88 ns that the ECO keeps | open | sign-off `electrical`, E5, E6 |
+| Setup, func, slow corner | met | -0.535 ns on 19 endpoints, the base's own estimator path (E6: -0.909 ns) | open | sign-off `slack`, T6 |
+| Hold at 60 ps, every mode and corner | met | -0.014 ns at fast on one endpoint, `burst_bank` to `est_bank`, left by the second pass | open | sign-off `slack`, T6 |
+| Core-net transition and loads | 0.8 ns; Liberty loads | 7 pins over at slow, all clock-tree leaf-buffer inputs at 0.81 to 0.88 ns on F9's base, which the ECO keeps (E6: 16 pins, worst 1.54 ns); no load over | open | sign-off `electrical`, T6 |
 | Clock-pin slew, port skew | 150 ps; 0.5 ns | met | met | sign-off `clocks`, E5, E6 |
-| Frozen SRAMs, flops, tree, pins, outline | unchanged | 6 of 6 items | met | sign-off `frozen`, E5, E6 |
+| Frozen SRAMs, flops, tree, pins, outline | unchanged | 6 of 6 items | met | sign-off `frozen`, T6 |
 | Equivalence to the frozen RTL and the base netlist | proved | `rtl` 7 of 7, `equiv` 6 of 6 | met | sign-off, E5, E6 |
-| Added or resized, moved | at most 3%, 1% | E5: 0.57%, none moved; E6: 0.61% (921 added, 159 resized), none moved | met | `make check-eco-allowance`, E5, E6 |
-| Hold buffers | under 8% of cell area | 0.95% (1,415 cells) | met | `make check-eco-allowance`, E6 |
-| DRC, LVS, routing, antennas, drop | clean; 3% | clean; 0.17% | met | sign-off, E5, E6 |
-| Views with read-back | built, read back | base: pass (F10); after-ECO: last built in F8 | open | `make views`, F10, F8 |
+| Added or resized, moved | at most 3%, 1% | 0.61% (932 added, 160 resized), none moved | met | `make check-eco-allowance`, T6 |
+| Hold buffers | under 8% of cell area | 0.95% (1,415 cells) | met | `make check-eco-allowance`, T6 |
+| DRC, LVS, routing, antennas | clean | clean | met | sign-off, T6 |
+| Drop | 3% | 0.17% | met | sign-off `ir`, E5, E6 |
+| Views with read-back | built, read back | base: pass (F12); after-ECO: last built in F8 | open | `make views`, F12, F8 |
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 The outline is fixed at R4's (bounding core 2,999.52 x 1,999.62 um) and no
@@ -89,51 +95,51 @@ Closed: the specification with its fixed-point arithmetic (doc/), the
 bit-exact reference model with its committed cases, the full RTL of every
 unit with all eight SRAMs, the self-checking bench, coverage and mutants in
 CI, and the flow from synthesis to GDS as scripted stages, with the repair
-after routing in the route stage's own session and a second repair on its
-extracted wires. Synthesis keeps the RTL's state encoding, so the routed
-netlist is proved against the RTL. The RTL is frozen. The clock tree meets
-its 150 ps bar and the port-register skew. F10's base meets hold in every
-mode and corner, routes clean and passes DRC, LVS, drop and equivalence,
-and every own check of its base lane passed (`make checks`: scan shift
-through all eight chains, four-state simulation, utilization, hold-buffer
-share, wells; `make check-floorplan`; and the base views with their
-LEF, Liberty and timing read-back).
+after routing in the route stage's own session, a second repair on its
+extracted wires and a last pass on the second one's wires. Synthesis keeps
+the RTL's state encoding, so the routed netlist is proved against the RTL.
+The RTL is frozen. The clock tree meets its 150 ps bar. F12's base meets
+hold in every mode and corner, routes clean and passes DRC, LVS, drop and
+equivalence, and every own check of its base lane passed (`make checks`:
+scan shift through all eight chains, four-state simulation, utilization,
+hold-buffer share, wells; `make check-floorplan`; and the base views with
+their LEF, Liberty and timing read-back).
 
 Open, each also in `signoff/pending` or the records of runs/ (`k1` to `k6`
-for each class of violation, `f8`, `f9`, `t1` and `f10` for the latest
-rounds, `e5_e6` for the ECO):
+for each class of violation, `t1` and `f10` to `f12` for the latest
+rounds, `e5_e6` and `t5_t6` for the ECO):
 
-- Slack. F10 misses setup by 0.235 ns on one endpoint, and F9 (on F8's
-  placement) by 0.615 ns on 17, all on the estimator's paths from its
-  operand registers south of `u_pinv1` to its partial-product registers
-  north of it. The register tree's clock crosses the macro at three
-  levels, each crossing routed round the macro's east end, and arrives
-  0.74 ns (F10) to 0.93 ns (F9) late at the capture side. The route repair
-  buys that skew back with delay cells on the operand paths. The head
-  splits such a unit clock by side before the tree is built (`77d08d8`).
-  On F9's placement (trial T1) that took the estimator's skew at global
-  route from up to 2.9 ns to under 0.3 ns, but the tree stage spent 1,035
-  delay cells against 534, and global route read -1.67 ns on an ingest
-  net left over its slew limit. It has not been routed.
-- Electrical, base. F10's last three misses are two pins at 1.207 ns, on
-  the net of a delay cell that the second repair's hold pass added and
-  timed on a placement estimate, and one SRAM output at 64.98 fF, which the
-  flow's own timing puts at the limit and so never lists. A last scripted
-  pass on the routed database, which adds no hold cells and selects nets
-  within a margin of their limits, is the next change.
-- After-ECO revision. The ECO's EST-0104 stop is fixed (`3709b2a`): the
-  routed repairs no longer estimate the whole design, which had left the
-  estimator watching edits, so in-place resizes marked their nets stale.
-  The ECO now runs in two passes (`6d716a5`). E6 showed the second pass
-  taking slew misses from 60 to 16 pins, but one of its own hold cells
-  was routed long and took setup to -0.909 ns. With a setup margin in its
-  hold repair it matched E6's figures (trial E7), so none is kept. Seven
-  clock-tree pins between 0.80 and 0.88 ns can only be fixed in the base,
-  whose routed repairs now hold clock nets to 0.8 ns (`77d08d8`, not yet
-  run). The ECO cannot meet setup while the base misses it.
-- `make signoff` from a clean checkout of the head, with both revisions and
-  their views, has not run since these changes, and release 1.0 waits on
-  it.
+- Slack. The estimator's clock is now split by macro side (`77d08d8`), and
+  F12 shows it working: the estimator's partial-product misses of F9 and
+  F10 are gone. F12 misses by 0.332 ns on three endpoints from the bank
+  select `est_bank` to the estimator's operand registers, whose last two
+  cells are a `buf_4` on a 285 fF wire and a `nand3_1` at a 0.65 ns slew.
+  The last routed pass sizes for setup (`a244c11`), but it took only the
+  estimator's smaller misses. Sizing before the slew and load repair
+  (trial T7) took the same endpoints to -0.118 ns. The `est_bank`
+  fan-out needs buffering or a copy of the register, which sizing alone
+  cannot give.
+- Electrical, base. F12 has no pin over the slew limit, and one SRAM output
+  at 64.19 fF against 64 fF. The last routed pass took its slews and loads
+  with a 2% margin and sized after them, and every routed pass routes the
+  SRAM nets again. It now sizes first and takes any load within 10% of its
+  limit, and trial T7 on F12's second repair read no slew or load over
+  (`runs/f12_full_signoff.rst`).
+- Port-register skew, base. F12 reads 0.529 ns against 0.5 ns at
+  `est_cov[235]`, the head of scan chain 7. Its register group's clock
+  gate hangs on the estimator's side tree, so it arrives 0.53 ns after the
+  port registers' mean. The side split takes every sink of the unit clock,
+  gates among them, and should leave register-group gates on the unit
+  clock's own tree.
+- After-ECO revision. The ECO runs in three passes, the last one for slews
+  and loads alone (`251c294`). On E6 that pass (T6) took slew misses from
+  16 pins to the seven clock-tree inputs that only the base can fix, and
+  setup back to the base's own -0.535 ns. One hold miss of -0.014 ns,
+  left by the second pass, remains. The ECO cannot meet setup while the
+  base misses it.
+- `make signoff` from a clean checkout of the head has not run to the end
+  with both revisions and their views since these changes, and release
+  1.0 waits on it.
 - Mutant survivors: `jdm_sram_256x64.sv` line 19 (the table memory's read
   enable during writes) and `jdm_estimator.sv` line 475 (a load of operand
   copy (1,0) in the covariance pass, whose product is never taken in those
