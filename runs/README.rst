@@ -9,9 +9,8 @@ global-route parasitics at global route. Hold is the worst hold slack of the
 flow's report at that stage (both corners, ``scan_en`` free), before any hold
 repair up to placement. Sign-off's own figures are in ``signoff.csv`` and the
 records. In ``signoff.csv`` the rows of ``fruitane_jdm`` come from F12's
-base lane and those of ``fruitane_jdm_eco`` from F8's after-ECO lane, the
-last one of a ``make signoff`` to finish; written by ``signoff run
---record``.
+base lane and those of ``fruitane_jdm_eco`` from its after-ECO lane;
+written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +569,7 @@ last one of a ``make signoff`` to finish; written by ``signoff run
      - ``t5_t6_last_routed_pass.rst``
    * - F12
      - ``make signoff`` at 12 threads from a clean checkout of ``251c294``, moved to ``a244c11`` in the last routed pass and to ``24e003c`` (pending list only) before sign-off
-     - base sign-off: SIGNOFF FAIL, 26 passed; electrical (one SRAM output at 64.19 fF) and clocks (port-register skew 0.529 ns) failed, slack open on 3 endpoints; the after-ECO lane still running at the landing
+     - base sign-off: SIGNOFF FAIL, 26 passed; electrical (one SRAM output at 64.19 fF) and clocks (port-register skew 0.529 ns) failed, slack open on 3 endpoints; after-ECO sign-off: SIGNOFF FAIL, 27 passed, electrical clean (failed on its stale pending row), setup -0.494 ns, hold met at 60 ps, port skew 0.550 ns
      - -0.332 (sign-off)
      - -0.61
      - +0.027 (fast)
@@ -587,6 +586,16 @@ last one of a ``make signoff`` to finish; written by ``signoff run
      - 0
      - not run
      - 2.42
+     - ``f12_full_signoff.rst``
+   * - T8
+     - tree stage of the head with register-group clock gates left off the side split, on F12's placement, six threads, stopped in the stage's repair
+     - probe: ``est_cov[235]`` stays 0.07 ns after the mean arrival on placement estimates, as in F12; not kept
+     - -1.11 (before repair)
+     - -93.17
+     -
+     -
+     -
+     -
      - ``f12_full_signoff.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The

@@ -143,3 +143,75 @@ which stays for F12). DRC, LVS and routing were not run on T7. The
 remaining setup miss is the ``est_bank`` fan-out, which sizing alone does
 not close. The port-register skew needs the side split to leave
 register-group clock gates on the unit clock's own tree.
+
+The after-ECO lane
+------------------
+
+The ECO's three passes ran on F12's base, whose routed repairs hold clock
+nets to 0.8 ns:
+
+.. code-block:: none
+
+   7_eco_before: tns max -0.61 wns max -0.33
+   Routed repair: 84 drivers upsized, 415 buffers added, 0 nets still over a limit
+   7_eco_first: 971 cells added, 167 resized, 0 moved
+   7_eco_second_before: tns max -0.66 wns max -0.51
+   7_eco_second: 43 cells added, 0 resized, 0 moved
+   7_eco_fix_before: tns max -0.68 wns max -0.50
+   7_eco_fix: 0 cells added, 3 resized, 0 moved
+
+.. code-block:: none
+
+   SIGNOFF FAIL fruitane_jdm_eco (not signed off): 27 passed; failed: clocks, electrical; open: slack
+   fail pending/*: nothing fails under the pending row fruitane_jdm_eco:electrical: remove the row
+   fail setup/func/slow_1p08V_125C: -0.49444 ns (at least 0), est_bank$_DFFE_PP_/Q to u_estimator.operand_user[1][58]$_DFFE_PP_/D; 4 of 25639 endpoints miss, by 0.6717 ns in all
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.54989 ns (at most 0.5), est_cov[235]$_DFFE_PP_/CLK at 5.408, mean 4.858; 1 of 85 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - After-ECO figure
+     - T6 (on F9's base)
+     - F12
+   * - Pins over 0.8 ns at slow
+     - 7 clock-tree inputs
+     - none
+   * - Hold at 60 ps
+     - -0.014 ns at fast
+     - met, +0.050 ns at fast
+   * - Setup, func, slow
+     - -0.535 ns
+     - -0.494 ns, 4 endpoints (base -0.332 ns)
+   * - Added or resized, moved
+     - 0.61%, none
+     - 0.71% (1,093 added, 169 resized), none
+   * - Hold buffers
+     - 0.95%
+     - 1.17% of cell area
+
+With the base's clock nets at 0.8 ns the ECO's electrical is clean, and its
+pending row goes. The remaining after-ECO misses are the base's: its setup
+paths, which the ECO's hold cells lengthen by 0.16 ns, and the skew of the
+kept tree.
+
+T8: register-group gates off the side split (probe, not kept)
+--------------------------------------------------------------
+
+The side split counts every sequential sink of the unit clock, and the
+register-group clock gates (``sg13g2_slgcp_1``) are sequential cells. T8
+ran the tree stage on F12's placement with the gates left on the unit
+clock's own tree (42 gates: the sides took 526 and 348 sinks against 536
+and 380) and compared clock arrivals at the slow corner on placement
+estimates, before the stage's repairs:
+
+.. code-block:: none
+
+   F12 tree stage:  est_cov[235] 5.274 ns, all registers mean 5.202 ns (sd 0.200)
+   T8 tree stage:   est_cov[235] 5.236 ns, all registers mean 5.165 ns (sd 0.179)
+
+``est_cov[235]`` stays 0.07 ns after the mean in both. At the tree stage
+the miss does not show: in F12's final database it arrives at 5.38 ns
+against the port registers' mean of 4.85 ns, so the skew grows on the
+routed clock wires to its gate. T8 was stopped during the stage's repair
+and the change is not in the flow. The routed clock path of ``est_cov``'s
+gate is the next thing to read.

@@ -61,29 +61,29 @@ clean, setup -0.118 ns on four endpoints, port-register skew unchanged.
 | Nothing of the block in the notch | empty | empty (final rows) | met | `make checks`, F12 |
 | Global-route overflow | none | none | met | F12 |
 | Detailed-route violations | none | none | met | F12 |
-| `make signoff` from a clean checkout | runs to the end, status 0 | F12 was stopped and moved twice (above); its after-ECO lane was still running at this landing | open | F12 |
+| `make signoff` from a clean checkout | runs to the end, status 0 | F12 was stopped and moved twice (above); both lanes ran, and its views of the after-ECO revision were still being built at this landing | open | F12 |
 
 After-ECO revision, against its own figures (60 ps hold uncertainty, 0.8 ns
-transition), from trial T6: the ECO's last pass (`eco/eco_fix.tcl` of
-`251c294`) on E6, whose first two passes ran on F9's base (E5, E6), signed
-off outside a clean build for electrical, slack, frozen, routing, DRC, LVS
-and antennas. Equivalence and the remaining rows are E5's and E6's. F12's
-after-ECO lane, the first on a base with clock nets held to 0.8 ns, was
-still running at this landing.
+transition), from F12's after-ECO lane: the ECO's three passes of
+`251c294` on F12's routed base, built and signed off by F12's `make
+signoff`. Its verdict is SIGNOFF FAIL: 27 checks passed, electrical failed
+only on its pending row, which this landing removes, clocks failed on the
+base's port-register skew, and slack is open on the base's setup paths.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, func, slow corner | met | -0.535 ns on 19 endpoints, the base's own estimator path (E6: -0.909 ns) | open | sign-off `slack`, T6 |
-| Hold at 60 ps, every mode and corner | met | -0.014 ns at fast on one endpoint, `burst_bank` to `est_bank`, left by the second pass | open | sign-off `slack`, T6 |
-| Core-net transition and loads | 0.8 ns; Liberty loads | 7 pins over at slow, all clock-tree leaf-buffer inputs at 0.81 to 0.88 ns on F9's base, which the ECO keeps (E6: 16 pins, worst 1.54 ns); no load over | open | sign-off `electrical`, T6 |
-| Clock-pin slew, port skew | 150 ps; 0.5 ns | met | met | sign-off `clocks`, E5, E6 |
-| Frozen SRAMs, flops, tree, pins, outline | unchanged | 6 of 6 items | met | sign-off `frozen`, T6 |
-| Equivalence to the frozen RTL and the base netlist | proved | `rtl` 7 of 7, `equiv` 6 of 6 | met | sign-off, E5, E6 |
-| Added or resized, moved | at most 3%, 1% | 0.61% (932 added, 160 resized), none moved | met | `make check-eco-allowance`, T6 |
-| Hold buffers | under 8% of cell area | 0.95% (1,415 cells) | met | `make check-eco-allowance`, T6 |
-| DRC, LVS, routing, antennas | clean | clean | met | sign-off, T6 |
-| Drop | 3% | 0.17% | met | sign-off `ir`, E5, E6 |
-| Views with read-back | built, read back | base: pass (F12); after-ECO: last built in F8 | open | `make views`, F12, F8 |
+| Setup, func, slow corner | met | -0.494 ns on 4 endpoints, the base's `est_bank` paths, lengthened by the ECO's hold cells | open | sign-off `slack`, F12 |
+| Hold at 60 ps, every mode and corner | met | met, worst +0.050 ns at fast | met | sign-off `slack`, F12 |
+| Core-net transition and loads | 0.8 ns; Liberty loads | no pin over 0.8 ns, clock-tree inputs included; no load over | met | sign-off `electrical`, F12 |
+| Clock-pin slew | 150 ps | 72.0 ps | met | sign-off `clocks`, F12 |
+| Port-register skew | 0.5 ns | 0.550 ns at `est_cov[235]`, the base's tree, which the ECO keeps | open | sign-off `clocks`, F12 |
+| Frozen SRAMs, flops, tree, pins, outline | unchanged | 6 of 6 items | met | sign-off `frozen`, F12 |
+| Equivalence to the frozen RTL and the base netlist | proved | `rtl` 7 of 7, `equiv` 6 of 6 | met | sign-off, F12 |
+| Added or resized, moved | at most 3%, 1% | 0.71% (1,093 added, 169 resized), none moved | met | `make check-eco-allowance`, F12 |
+| Hold buffers | under 8% of cell area | 1.17% (1,745 cells) | met | `make check-eco-allowance`, F12 |
+| DRC, LVS, routing, antennas | clean | clean | met | sign-off, F12 |
+| Drop | 3% | 0.24% (2.89 mV) | met | sign-off `ir`, F12 |
+| Views with read-back | built, read back | base: pass (F12); after-ECO: still being built at this landing, last built in F8 | open | `make views`, F12, F8 |
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 The outline is fixed at R4's (bounding core 2,999.52 x 1,999.62 um) and no
@@ -132,11 +132,11 @@ rounds, `e5_e6` and `t5_t6` for the ECO):
   gates among them, and should leave register-group gates on the unit
   clock's own tree.
 - After-ECO revision. The ECO runs in three passes, the last one for slews
-  and loads alone (`251c294`). On E6 that pass (T6) took slew misses from
-  16 pins to the seven clock-tree inputs that only the base can fix, and
-  setup back to the base's own -0.535 ns. One hold miss of -0.014 ns,
-  left by the second pass, remains. The ECO cannot meet setup while the
-  base misses it.
+  and loads alone (`251c294`). On F12's base, whose routed repairs hold
+  clock nets to 0.8 ns, it met hold at 60 ps and the 0.8 ns transition
+  everywhere within 0.71% of the instances and no cell moved. Its setup
+  miss (-0.494 ns) and port-register skew (0.550 ns) are the base's, and
+  the ECO cannot meet setup while the base misses it.
 - `make signoff` from a clean checkout of the head has not run to the end
   with both revisions and their views since these changes, and release
   1.0 waits on it.
