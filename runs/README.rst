@@ -9,8 +9,8 @@ global-route parasitics at global route. Hold is the worst hold slack of the
 flow's report at that stage (both corners, ``scan_en`` free), before any hold
 repair up to placement. Sign-off's own figures are in ``signoff.csv`` and the
 records. In ``signoff.csv`` the rows of ``fruitane_jdm`` come from F12's
-base lane and those of ``fruitane_jdm_eco`` from its after-ECO lane;
-written by ``signoff run --record``.
+base lane and those of ``fruitane_jdm_eco`` from its after-ECO lane. Both
+are written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
