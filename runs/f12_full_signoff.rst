@@ -190,7 +190,10 @@ nets to 0.8 ns:
      - 1.17% of cell area
 
 With the base's clock nets at 0.8 ns the ECO's electrical is clean, and its
-pending row goes. The remaining after-ECO misses are the base's: its setup
+pending row goes. The lane's own parts all passed: the allowance check and
+its selftest, the ECO reports, and the after-ECO views with their LEF,
+Liberty and timing read-back. F12's make exited 1, on the two verdicts
+alone. The remaining after-ECO misses are the base's: its setup
 paths, which the ECO's hold cells lengthen by 0.16 ns, and the skew of the
 kept tree.
 

@@ -61,7 +61,7 @@ clean, setup -0.118 ns on four endpoints, port-register skew unchanged.
 | Nothing of the block in the notch | empty | empty (final rows) | met | `make checks`, F12 |
 | Global-route overflow | none | none | met | F12 |
 | Detailed-route violations | none | none | met | F12 |
-| `make signoff` from a clean checkout | runs to the end, status 0 | F12 was stopped and moved twice (above); both lanes ran, and its views of the after-ECO revision were still being built at this landing | open | F12 |
+| `make signoff` from a clean checkout | runs to the end, status 0 | F12 was stopped and moved twice (above); both lanes then ran to the end, every own check and both revisions' views passed, and make exited 1 on the two sign-off verdicts | open | F12 |
 
 After-ECO revision, against its own figures (60 ps hold uncertainty, 0.8 ns
 transition), from F12's after-ECO lane: the ECO's three passes of
@@ -83,7 +83,7 @@ base's port-register skew, and slack is open on the base's setup paths.
 | Hold buffers | under 8% of cell area | 1.17% (1,745 cells) | met | `make check-eco-allowance`, F12 |
 | DRC, LVS, routing, antennas | clean | clean | met | sign-off, F12 |
 | Drop | 3% | 0.24% (2.89 mV) | met | sign-off `ir`, F12 |
-| Views with read-back | built, read back | base: pass (F12); after-ECO: still being built at this landing, last built in F8 | open | `make views`, F12, F8 |
+| Views with read-back | built, read back | both revisions built, with LEF, Liberty and timing read-back passed | met | `make views`, F12 |
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 The outline is fixed at R4's (bounding core 2,999.52 x 1,999.62 um) and no
@@ -136,7 +136,8 @@ rounds, `e5_e6` and `t5_t6` for the ECO):
   clock nets to 0.8 ns, it met hold at 60 ps and the 0.8 ns transition
   everywhere within 0.71% of the instances and no cell moved. Its setup
   miss (-0.494 ns) and port-register skew (0.550 ns) are the base's, and
-  the ECO cannot meet setup while the base misses it.
+  the ECO cannot meet setup while the base misses it. Its views were built
+  and read back in F12, with its allowance check and that check's selftest.
 - `make signoff` from a clean checkout of the head has not run to the end
   with both revisions and their views since these changes, and release
   1.0 waits on it.
