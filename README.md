@@ -127,10 +127,11 @@ rounds, `e5_e6` and `t5_t6` for the ECO):
   (`runs/f12_full_signoff.rst`).
 - Port-register skew, base. F12 reads 0.529 ns against 0.5 ns at
   `est_cov[235]`, the head of scan chain 7. Its register group's clock
-  gate hangs on the estimator's side tree, so it arrives 0.53 ns after the
-  port registers' mean. The side split takes every sink of the unit clock,
-  gates among them, and should leave register-group gates on the unit
-  clock's own tree.
+  gate hangs on the estimator's side tree, and it arrives 0.53 ns after the
+  port registers' mean. Probe T8 left the register-group gates off the side
+  split, which changed nothing at the tree stage, where the register is
+  only 0.07 ns after the mean on estimates. The skew grows on the routed
+  clock wires to its gate, which are the next thing to read.
 - After-ECO revision. The ECO runs in three passes, the last one for slews
   and loads alone (`251c294`). On F12's base, whose routed repairs hold
   clock nets to 0.8 ns, it met hold at 60 ps and the 0.8 ns transition
