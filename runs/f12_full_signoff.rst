@@ -216,5 +216,13 @@ estimates, before the stage's repairs:
 the miss does not show: in F12's final database it arrives at 5.38 ns
 against the port registers' mean of 4.85 ns, so the skew grows on the
 routed clock wires to its gate. T8 was stopped during the stage's repair
-and the change is not in the flow. The routed clock path of ``est_cov``'s
-gate is the next thing to read.
+and the change is not in the flow.
+
+F12's final database gives the routed clock path at the slow corner. From
+the estimator's gate it runs through two tree buffers, the side buffer
+``clkside_145548``, two side-tree buffers, eight of the tree builder's
+delay buffers (``delaybuf_46`` to ``delaybuf_53``, about 0.85 ns), a
+side-tree leaf and a leaf buffer to the group gate ``_583887_``, and then
+three buffers of the gate's own tree to ``est_cov[235]``. The delay
+buffers are the tree builder's balancing on the side tree, and they are
+where the next look should start.
