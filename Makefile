@@ -81,7 +81,7 @@ $(OUT)/5_route_global.odb: $(OUT)/4_clock_tree.odb flow/route_global.tcl $(COMMO
 # The repair runs in the detailed route's session, so one stage writes both.
 # The routed database is written before the repair starts and is kept when
 # the session fails after it (F14: a crash in the repair's incremental global
-# route), so that the repair can be tried again on it by hand.
+# route), so that the routed layout can still be read.
 .PRECIOUS: $(OUT)/5_route_detail.odb
 $(OUT)/5_route_detail.odb $(OUT)/5_route_repair.odb &: $(OUT)/5_route_global.odb flow/route_detail.tcl flow/route_repair.tcl \
   flow/repair_routed.tcl $(COMMON)
