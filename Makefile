@@ -78,16 +78,17 @@ final: $(OUT)/6_final.odb $(OUT)/6_final.gds
 $(OUT)/5_route_global.odb: $(OUT)/4_clock_tree.odb flow/route_global.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/route_global.tcl,5_route_global)
 
-# The repair runs in the detailed route's session, so one stage writes both.
-# The routed database is written before the repair starts and is kept when
-# the session fails after it (F14: a crash in the repair's incremental global
-# route), so that the routed layout can still be read.
-.PRECIOUS: $(OUT)/5_route_detail.odb
-$(OUT)/5_route_detail.odb $(OUT)/5_route_repair.odb &: $(OUT)/5_route_global.odb flow/route_detail.tcl flow/route_repair.tcl \
-  flow/repair_routed.tcl $(COMMON)
+$(OUT)/5_route_detail.odb: $(OUT)/5_route_global.odb flow/route_detail.tcl $(COMMON)
 	$(call run_stage,$(OPENROAD) flow/route_detail.tcl,5_route_detail)
 
-# The second repair reads the route repair's wires extracted in a session of their own
+# Each repair after routing reads its predecessor's wires extracted in a session of their own
+$(OUT)/5_route_detail.spef: $(OUT)/5_route_detail.odb flow/extract.tcl $(COMMON)
+	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,5_route_detail_extract)
+
+$(OUT)/5_route_repair.odb: $(OUT)/5_route_detail.odb $(OUT)/5_route_detail.spef flow/route_repair.tcl \
+  flow/repair_routed.tcl $(COMMON)
+	$(call run_stage,$(OPENROAD) flow/route_repair.tcl,5_route_repair)
+
 $(OUT)/5_route_repair.spef: $(OUT)/5_route_repair.odb flow/extract.tcl $(COMMON)
 	$(call run_stage,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,5_route_repair_extract)
 

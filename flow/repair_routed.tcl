@@ -613,9 +613,8 @@ proc route_touched_nets {records stage legalize} {
   # The incremental route is timing-driven, so its layer assignment runs the
   # timer. Every net is estimated again first, because the tool keeps a
   # destroyed net's parasitic network for the next net that is created in its
-  # slot, and an edited net keeps the network of its old pins. With those
-  # networks in place F14's route stage stopped here twice on signal 11. The
-  # steps that follow do not time the design.
+  # slot, and an edited net keeps the network of its old pins. The steps that
+  # follow do not time the design.
   estimate_parasitics -placement
   global_route -end_incremental -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $report_dir/$stage.congestion.rpt -verbose

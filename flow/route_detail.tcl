@@ -1,5 +1,4 @@
-# Detailed route, with another antenna round where the routed wires need it,
-# then the repair in the same session
+# Detailed route, with another antenna round where the routed wires need it
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $::env(THREADS)
@@ -27,5 +26,3 @@ while {[check_antennas -report_file $report_dir/5_route_detail.antennas.txt] && 
 check_antennas -report_file $report_dir/5_route_detail.antennas.txt
 
 write_db $result_dir/5_route_detail.odb
-
-source flow/route_repair.tcl

@@ -1,28 +1,19 @@
-# Repair on the routed design's extracted parasitics, then an incremental route.
-# Sourced by route_detail.tcl, because the extraction drops the router's
-# patches from the database in memory, and only the router's own copy of the
-# routed design keeps them. In a new session that extracts first, the
-# incremental route began with 1.4 million violations (M2).
+# Repair on the routed wires, extracted in a session of their own, then an
+# incremental route. The repair has a session of its own as well, because
+# while the router's design is held in memory every edit also updates its pin
+# access. With the repair in the routing session, F14, F14b and F15 stopped
+# on signal 11 in the incremental global route, inside that update
+# (FlexPA::genInstRowPattern). The second repair, always in a session of its
+# own, never did.
+source flow/settings.tcl
+source flow/common.tcl
 source flow/repair_routed.tcl
+set_thread_count $::env(THREADS)
+
+set ::clock_tree_built 1
+open_stage $result_dir/5_route_detail.odb
 set block [ord::get_db_block]
-
-# Extraction with the kit's rules, as for the final database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $result_dir/5_route_repair.before.spef
-
-# Fill goes and the incremental route opens before any parasitics are set,
-# because the repair refuses parasitics that an edit has made stale (EST-0104).
-remove_fillers
-global_route -start_incremental
-
-# Placement is named as the source of parasitics, so that the nets which the
-# repair changes are timed on placement estimates instead of bare pins, and
-# every routed net is timed on its extracted values. The design as a whole is
-# not estimated, for the reason given at start_routed_repair.
-est::set_parasitics_src placement
-read_corner_spef $result_dir/5_route_repair.before.spef
-report_stage 5_route_repair_before
+start_routed_repair $result_dir/5_route_detail.spef 5_route_repair_before
 
 # Cells as routed, to find the nets that the repair touches
 set routed [placement_records]
@@ -35,7 +26,12 @@ set routed [placement_records]
 repair_routed $routed $route_repair_slew_margin
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-remove_buffer_chains
+
+# Rebuffer chains are left to the second repair. In a session opened on the
+# routed database, remove_buffers stopped on GRT-0703 (no route segment at
+# the pin position) when it joined the nets of rebuffer cells that this
+# repair had just made, which have no global route yet.
+
 # Hold buffers may not break setup here. With that allowed, R4's 103 hold
 # buffers sat on drivers shared with the trellis's setup paths and took WNS
 # from -1.75 to -4.78 ns. They must also leave setup room for their own

@@ -181,7 +181,7 @@ database. `.ci/run` installs what it needs and calls it.
 | `make ci` | the CI checks above |
 | `make synth` | flat synthesis to `build/flow/1_synth.v` |
 | `make place` | floorplan, global and detailed placement, with timing reports |
-| `make clock-tree`, `make route-global`, `make route`, `make route-second`, `make route-fix`, `make final` | the later stages, each saving its database; `route` also runs the repair after routing in the same session, `route-second` repairs again on those wires extracted in a session of their own, `route-fix` takes the last slews and loads within 2% of their limits on the second repair's extracted wires without adding hold cells, and `final` writes the GDS |
+| `make clock-tree`, `make route-global`, `make route`, `make route-repair`, `make route-second`, `make route-fix`, `make final` | the later stages, each saving its database; `route-repair` repairs on the routed wires extracted in a session of their own, `route-second` repairs again on its wires extracted the same way, `route-fix` takes the last slews and loads within 2% of their limits on the second repair's extracted wires without adding hold cells, and `final` writes the GDS |
 | `make signoff` | the whole flow, the after-ECO revision, `signoff run` on both configurations, the views of both revisions and the own checks; status 0 only when both verdicts are SIGNOFF PASS and every own check passes |
 | `make checks`, `make checks-selftest` | scan shift, four-state, utilization, hold-buffer, well and crossing checks, and their selftests |
 | `make check-crossings`, `make check-crossings-eco` | the FIFO words and Gray pointers of the ingest crossing on the extracted layout of each revision, at both corners: each bounded path plus its setup and the clock skews between the registers at both ends, against the core or channelizer period that it must fit |
