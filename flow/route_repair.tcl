@@ -27,10 +27,11 @@ repair_routed $routed $route_repair_slew_margin
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
-# Rebuffer chains are left to the second repair. In a session opened on the
-# routed database, remove_buffers stopped on GRT-0703 (no route segment at
-# the pin position) when it joined the nets of rebuffer cells that this
-# repair had just made, which have no global route yet.
+# Rebuffer chains stay after routing. In a session opened on a routed
+# database remove_buffers stops on GRT-0703 (no route segment at the pin
+# position) when it joins two nets, whether the rebuffer cells were made in
+# that session (F14's probe) or routed before it (F15's second repair). The
+# routed repairs add few buffers (14 in F15's), so their chains are short.
 
 # Hold buffers may not break setup here. With that allowed, R4's 103 hold
 # buffers sat on drivers shared with the trellis's setup paths and took WNS

@@ -26,7 +26,6 @@ set_dont_use $weak_buffers
 repair_routed $routed $route_repair_slew_margin
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-remove_buffer_chains
 unset_dont_use $weak_buffers
 
 repair_timing -hold -hold_margin $hold_margin
