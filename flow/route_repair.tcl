@@ -1,7 +1,7 @@
 # Repair on the routed wires, extracted in a session of their own, then an
 # incremental route. The repair has a session of its own as well, because
 # while the router's design is held in memory every edit also updates its pin
-# access. With the repair in the routing session, F14, F14b and F15 stopped
+# access. With the repair in the routing session, F14, F14b and F15a stopped
 # on signal 11 in the incremental global route, inside that update
 # (FlexPA::genInstRowPattern). The second repair, always in a session of its
 # own, never did.

@@ -8,7 +8,7 @@ reached: ideal clocks up to placement, the propagated tree after it, and
 global-route parasitics at global route. Hold is the worst hold slack of the
 flow's report at that stage (both corners, ``scan_en`` free), before any hold
 repair up to placement. Sign-off's own figures are in ``signoff.csv`` and the
-records. In ``signoff.csv`` the rows of ``fruitane_jdm`` come from F13's
+records. In ``signoff.csv`` the rows of ``fruitane_jdm`` come from F15's
 base lane and those of ``fruitane_jdm_eco`` from F12's after-ECO lane. Both
 are written by ``signoff run --record``.
 
@@ -627,6 +627,16 @@ are written by ``signoff run --record``.
      -
      -
      - ``f14_crossing_bounds.rst``
+   * - F15
+     - ``1dfe260``
+     - F14 continued from its global route at 14 threads: the route stage at ``57c46bb`` crashed again (signal 11, in the router's pin access update); the route repair in a session of its own (``fcdaad9``) and no chain removal after routing (``1dfe260``) then ran through the final database and the base lane; its after-ECO lane was stopped in the ECO's first pass
+     - -0.57
+     - -14.56
+     - +0.04
+     - 0
+     - 0
+     - 2.42
+     - ``f15_route_repair_session.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

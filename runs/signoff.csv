@@ -1,19 +1,19 @@
 name,figure,value
 fruitane_jdm,bench_burst_pair_cycles,776
 fruitane_jdm,bench_latency_cycles,1786
-fruitane_jdm,cell_area_um2,2.40598e+06
+fruitane_jdm,cell_area_um2,2.41761e+06
 fruitane_jdm,core_area_um2,5.9979e+06
 fruitane_jdm,die_area_um2,6.03985e+06
-fruitane_jdm,excepted_endpoints,924
-fruitane_jdm,exceptions,12
-fruitane_jdm,hold_slack_ns,-0.026594
-fruitane_jdm,max_delays_ns,7
+fruitane_jdm,excepted_endpoints,920
+fruitane_jdm,exceptions,16
+fruitane_jdm,hold_slack_ns,0.037863
+fruitane_jdm,max_delays_ns,10.5
 fruitane_jdm,period_ns,7.142
-fruitane_jdm,power_mw,102.501
-fruitane_jdm,setup_slack_ns,-0.279981
+fruitane_jdm,power_mw,103.061
+fruitane_jdm,setup_slack_ns,-0.565672
 fruitane_jdm,synth_cells,318109
-fruitane_jdm,timed_endpoints,51542
-fruitane_jdm,wire_length_um,8.24363e+06
+fruitane_jdm,timed_endpoints,51540
+fruitane_jdm,wire_length_um,8.31083e+06
 fruitane_jdm_eco,bench_burst_pair_cycles,776
 fruitane_jdm_eco,bench_latency_cycles,1786
 fruitane_jdm_eco,cell_area_um2,2.43667e+06

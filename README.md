@@ -12,56 +12,53 @@ belongs to the chip.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run F13, drawn by `make image-final` from its final
+The routed design of run F15, drawn by `make image-final` from its final
 database with the supply straps hidden. The SRAMs are the pale green
 blocks, the notch is the dark corner at the top right, and the channelizer
 pins are the green mark on the west edge.
 
 ## Targets and results
 
-The base figures are from run F13, `make signoff` at 12 threads with
-version 1.6d of the sign-off command, from a clean checkout of `7f042bd`,
-not stopped or moved (see runs/f13_full_signoff.rst). F13 was timed with
-the crossing bounds as they stood before `67e857a`, which bounds the FIFO
+The base figures are from run F15, `make signoff` at 14 threads with
+version 1.6d of the sign-off command (see runs/f15_route_repair_session.rst).
+F15 continued F14, a clean checkout of `67e857a`, from its global-route
+database. No input of synthesis, placement, the tree or global route
+changed up to `1dfe260`, at which F15 routed and signed off the base. F15
+is the first layout with the present crossing bounds, which hold the FIFO
 words and the Gray read pointer to half a core period (see the
-specification's clocks section). No layout has been signed off with the
-present bounds: run F14, which carries them, crashed in its route stage,
-twice at the same point (runs/f14_crossing_bounds.rst).
-The base verdict of F13 is SIGNOFF FAIL: 26 checks passed, and slack is
-open on a port path (-0.280 ns) and one SRAM data input's hold
-(-0.027 ns). Nothing is signed off. The head carries two flow fixes that
-F13 does not (`326efb9`): every stage after the tree reads the
-constraints again on its parasitics, so that the port budgets count from
-the same reference as sign-off's, and the last routed pass repairs hold.
+specification's clocks section). Its base verdict is SIGNOFF OPEN: 27
+checks passed, and slack is open on the estimator's setup (-0.566 ns).
+Nothing is signed off.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F13 |
-| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F13 |
-| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F13 |
-| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F13 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | met | sign-off `coverage`, F13 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F13 |
-| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F13 |
-| Final netlist to RTL | proved | 7 of 7 items | met | sign-off `rtl`, F13 |
-| Crossings, structure | listed schemes, no latch or loop | pass | met | F13 |
-| Cells | about 143,000 planned, 286,000 allowed | 142,549 | met | sign-off `size`, F13 |
-| Starting utilization over the L | 53% | 52.93% | met | `make checks`, F13 |
-| Setup, func, slow corner, extracted | met | WNS -0.280 ns on 19 endpoints (TNS -1.44 ns): `m_axis_tready` to the output skid registers, which the flow timed from a reference 0.40 ns early, then the estimator's `request_symbols_b[1]` to `fit` at -0.084 ns; F12's `est_bank` miss is gone | open | sign-off `slack`, F13 |
-| Soft-value budgets | 2.5 ns | `m_axis_tready` input -0.280 ns, outputs met | open | sign-off `slack`, F13 |
-| Port-register skew | 0.5 ns | 0.307 ns (`u_output_buffer.skid_data[8]`), with the scan chain ends moved to the trellis subtree | met | sign-off `clocks`, F13 |
-| Hold, every mode and corner | met | -0.027 ns at slow, -0.004 ns at typical, -0.002 ns at fast, one endpoint (`u_burst_buf0` `A_DIN[33]`); shift mode met | open | sign-off `slack`, F13 |
-| Core-net transition and loads | 1.2 ns; Liberty loads | no pin over a slew, load or fanout limit (worst load 56.76 fF against 64 fF) | met | sign-off `electrical`, F13 |
-| Die area | at most 6,040,000 um2 | 6,039,845 um2 | met | sign-off, F13 |
-| Clock-pin slew | 150 ps | 65.1 ps | met | sign-off `clocks`, F13 |
-| Hold buffers | under 8% of cell area (after ECO) | 0.85% (1,253 cells) in the base | met | `make checks`, F13 |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.18% (2.16 mV), worst rail | met | sign-off `ir`, F13 |
-| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `lvs`, `antenna`, `grid`, F13 |
-| DRC, main rules | clean | clean | met | sign-off `drc`, F13 |
-| Nothing of the block in the notch | empty | empty (final rows) | met | `make checks`, F13 |
-| Global-route overflow | none | none | met | F13 |
-| Detailed-route violations | none | none | met | F13 |
-| `make signoff` from a clean checkout | runs to the end, status 0 | F13 ran from a clean checkout of `7f042bd` without a stop, and its base lane ended with every own check of that time and the base views (with LEF, Liberty and timing read-back) passed and the verdict above; its after-ECO lane was stopped with its session. F14, with the present crossing bounds, crashed twice in its route stage | open | F13, F14 |
+| Burst pairs | at most 841 cycles each | 776 cycles | met | bench `workload`, F15 |
+| Latency, last sample to last soft value | at most 2,000 cycles | 1,786 cycles (worst burst) | met | bench `workload`, F15 |
+| Bench on RTL | all runs pass | 14 of 14 items | met | sign-off `bench`, F15 |
+| Bench on the synthesized and the final netlist | all pass, four starts each | 20 of 20 items | met | sign-off `gatesim`, F15 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | met | sign-off `coverage`, F15 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, two survivors listed below | met | sign-off `mutants`, F15 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 items | met | sign-off `equiv`, F15 |
+| Final netlist to RTL | proved | 7 of 7 items | met | sign-off `rtl`, F15 |
+| Crossings, structure | listed schemes, no latch or loop | 6 of 6 items | met | sign-off `crossings`, F15 |
+| Crossings, timing on the extracted layout | each FIFO word at the head register within one core period, skews counted; Gray pointer bits within one sending period of each other | word margin 4.152 ns at slow, 5.882 ns at fast; read pointer spread 1.494 ns against 6.932 ns, write pointer 1.531 ns against 18.730 ns | met | `make check-crossings`, F15 |
+| Cells | about 143,000 planned, 286,000 allowed | 142,549 | met | sign-off `size`, F15 |
+| Starting utilization over the L | 53% | 52.93% | met | `make checks`, F15 |
+| Setup, func, slow corner, extracted | met | -0.566 ns on 44 endpoints (TNS -14.56 ns), the estimator's `request_symbols_a[1]` to `fit`: the launching register is clocked 0.60 ns after the capturing one | open | sign-off `slack`, F15 |
+| Soft-value budgets | 2.5 ns | met, no port path among the misses, outputs +3.086 ns at slow | met | sign-off `slack`, F15 |
+| Port-register skew | 0.5 ns | 0.264 ns (`m_axis_tdata[12]`) | met | sign-off `clocks`, F15 |
+| Hold, every mode and corner | met | met, worst +0.038 ns at fast | met | sign-off `slack`, F15 |
+| Core-net transition and loads | 1.2 ns; Liberty loads | no pin over a slew, load or fanout limit (worst slew 1.171 ns, worst load 62.46 fF against 64 fF) | met | sign-off `electrical`, F15 |
+| Die area | at most 6,040,000 um2 | 6,039,845 um2 | met | sign-off, F15 |
+| Clock-pin slew | 150 ps | 64.6 ps | met | sign-off `clocks`, F15 |
+| Hold buffers | under 8% of cell area (after ECO) | 1.16% (1,721 cells) in the base | met | `make checks`, F15 |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.29% (3.49 mV), worst rail (VSS) | met | sign-off `ir`, F15 |
+| Routing, antennas, LVS, grid | clean | clean | met | sign-off `routing`, `lvs`, `antenna`, `grid`, F15 |
+| DRC, main rules | clean | clean | met | sign-off `drc`, F15 |
+| Nothing of the block in the notch | empty | empty (final rows and shapes) | met | `make checks`, F15 |
+| Global-route overflow | none | none | met | F15 (F14's global route) |
+| Detailed-route violations | none | none | met | F15 |
+| `make signoff` from a clean checkout | runs to the end, status 0 | F15 ran from F14's clean checkout, continued from its global route after the route-stage crashes in its record (runs/f15_route_repair_session.rst). Its base lane passed every own check and built the base views with their LEF, Liberty and timing read-back; its after-ECO lane was stopped in the ECO's first pass when this session ended | open | F15 |
 
 After-ECO revision, against its own figures (60 ps hold uncertainty, 0.8 ns
 transition), from F12's after-ECO lane: the ECO's three passes of
@@ -69,24 +66,9 @@ transition), from F12's after-ECO lane: the ECO's three passes of
 signoff`. Its verdict is SIGNOFF FAIL: 27 checks passed, electrical failed
 only on its pending row (since removed), clocks failed on the base's
 port-register skew, and slack is open on the base's setup paths. F12 was
-timed with the crossing bounds from before `67e857a`. F13's after-ECO lane
-was stopped with its session, and no after-ECO revision has been built on
-a base with the present bounds.
-
-| Target | Specification | Measured | Status | Run |
-|---|---|---|---|---|
-| Setup, func, slow corner | met | -0.494 ns on 4 endpoints, the base's `est_bank` paths, lengthened by the ECO's hold cells | open | sign-off `slack`, F12 |
-| Hold at 60 ps, every mode and corner | met | met, worst +0.050 ns at fast | met | sign-off `slack`, F12 |
-| Core-net transition and loads | 0.8 ns; Liberty loads | no pin over 0.8 ns, clock-tree inputs included; no load over | met | sign-off `electrical`, F12 |
-| Clock-pin slew | 150 ps | 72.0 ps | met | sign-off `clocks`, F12 |
-| Port-register skew | 0.5 ns | 0.550 ns at `est_cov[235]`, the base's tree, which the ECO keeps | open | sign-off `clocks`, F12 |
-| Frozen SRAMs, flops, tree, pins, outline | unchanged | 6 of 6 items | met | sign-off `frozen`, F12 |
-| Equivalence to the frozen RTL and the base netlist | proved | `rtl` 7 of 7, `equiv` 6 of 6 | met | sign-off, F12 |
-| Added or resized, moved | at most 3%, 1% | 0.71% (1,093 added, 169 resized), none moved | met | `make check-eco-allowance`, F12 |
-| Hold buffers | under 8% of cell area | 1.17% (1,745 cells) | met | `make check-eco-allowance`, F12 |
-| DRC, LVS, routing, antennas | clean | clean | met | sign-off, F12 |
-| Drop | 3% | no figure on record for this revision | open | none |
-| Views with read-back | built, read back | both revisions built, with LEF, Liberty and timing read-back passed | met | `make views`, F12 |
+timed with the crossing bounds from before `67e857a`. F15's after-ECO lane
+was stopped in the ECO's first pass when the session ended, so no after-ECO revision has been signed off on a base with the
+present bounds, and `check-crossings-eco` has not run.
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 The outline is fixed at R4's (bounding core 2,999.52 x 1,999.62 um) and no
@@ -97,60 +79,48 @@ longer follows the synthesized area.
 Closed: the specification with its fixed-point arithmetic (doc/), the
 bit-exact reference model with its committed cases, the full RTL of every
 unit with all eight SRAMs, the self-checking bench, coverage and mutants in
-CI, and the flow from synthesis to GDS as scripted stages, with the repair
-after routing in the route stage's own session, a second repair on its
-extracted wires and a last pass on the second one's wires. Synthesis keeps
-the RTL's state encoding, so the routed netlist is proved against the RTL.
-The RTL is frozen. The clock tree meets its 150 ps bar. F13's base meets
-port-register skew, slew, load and fanout, routes clean and passes DRC,
-LVS, drop and equivalence, and every own check of its base lane passed
-(`make checks` as it stood then: scan shift through all eight chains,
-four-state simulation, utilization, hold-buffer share, wells; `make
-check-floorplan`). `check-crossings` came later and has not run on a
-routed layout. The bench times every header-only packet against the
-2,000-cycle bound (worst 1,734 cycles, `reset_chan`) and checks beat 0's
-codes in the interface's order, and on the head it passes all ten runs,
-coverage and mutants (29 of 30 and 19 of 20, survivors below).
+CI, and the flow from synthesis to GDS as scripted stages. After routing
+there are three repairs, each in a session of its own on its predecessor's
+wires extracted in another session. Synthesis keeps the RTL's state
+encoding, so the routed netlist is proved against the RTL. The RTL is
+frozen. F15's base meets port-register skew, hold, slew, load and fanout,
+the clock-pin slew, the port budgets and the drop, routes clean and passes
+DRC, LVS and equivalence. On its extracted layout the ingest's crossings
+keep 4.15 ns of margin at the slow corner with the present bounds. Every
+own check of its base lane passed (scan shift through all eight chains,
+four-state simulation, utilization, hold-buffer share, wells, crossings,
+`make check-floorplan`), and its base views were built and read back.
+The bench times every header-only packet against the 2,000-cycle bound
+(worst 1,734 cycles, `reset_chan`) and checks beat 0's codes in the
+interface's order.
 
 Open, each also in `signoff/pending` or the records of runs/ (`k1` to `k6`
-for each class of violation, `t1` and `f10` to `f14` for the latest
+for each class of violation, `t1` and `f10` to `f15` for the latest
 rounds, `e5_e6` and `t5_t6` for the ECO):
 
-- Sign-off of both revisions with the present crossing bounds. The FIFO
-  words and the Gray read pointer are bounded to 3.5 ns (`67e857a`), and
-  `make check-crossings` adds the clock skews at both ends of each path on
-  the extracted layout. F14, the first run with these bounds, crashed with
-  signal 11 in the route stage's repair, in its incremental global route
-  after 1.5 hours of detailed routing, and its restart F14b crashed at the
-  same point. The crash matches a fault of the installed tool release, in
-  which a net that a repair destroys leaves its parasitic network to the
-  next net made, and the route stage needs a change that drops the stale
-  networks before its incremental route. The check itself has run only on the floorplan's
-  database (with its selftest) and, as a probe, on F14's global-route
-  database with placement estimates. Until a routed layout passes it, the
-  crossing timing of the block is open.
-- Slack, base. F13 misses setup by 0.280 ns on the port path from
-  `m_axis_tready` to the output skid registers, and hold by 0.027 ns at
-  one SRAM data input. Both came from the flow, which timed the port
-  budgets from a register 0.40 ns ahead of sign-off's reference and added
-  no hold cells in its last routed pass. Both are fixed in `326efb9`,
-  which no finished run carries yet. The estimator's own worst path in F13
-  is -0.084 ns (`request_symbols_b[1]` to `fit`), clock skew inside the
-  unit more than logic. In F14's tree the launching register
-  (`request_symbols_a[1]`, on the estimator's own gate) arrives at
-  5.23 ns behind six latency-balancing delay buffers (0.6 ns), and the
-  capturing `fit[3][17]`, behind a register-group gate, at 4.56 ns. F14's
-  global route read -0.95 ns after its repair (F13: -0.48 ns), all in the
-  estimator. A balance that moves each unit's own registers with its
-  group subtrees is the next change to the tree stage.
-- After-ECO revision. The ECO runs in three passes, the last one for slews
-  and loads alone (`251c294`). On F12's base it met hold at 60 ps and the
-  0.8 ns transition everywhere within 0.71% of the instances and no cell
-  moved. Its setup miss (-0.494 ns) and port-register skew (0.550 ns) were
-  the base's. Its drop was not recorded.
+- Slack, base. F15 misses setup by 0.566 ns on 44 endpoints, all from the
+  estimator's `request_symbols_a[1]` to its `fit` registers. The launching
+  register sits on the estimator's own gate and is clocked at 4.99 ns,
+  behind the side branch's latency-balancing delay buffers. The capturing
+  registers sit behind a register-group gate and are clocked at 4.39 ns.
+  Each routed pass timed the path near -0.09 ns on its estimate of its new
+  cells and the routed wires gave about -0.5 ns again, so the repairs
+  cannot close it. F13 and F14 showed the same skew. A tree-stage balance
+  that moves each unit's own registers with its group subtrees is the next
+  change.
+- After-ECO revision with the present bounds. F15's after-ECO lane was
+  stopped in the ECO's first pass, so the after-ECO figures below are still
+  F12's, under the old bounds, and `check-crossings-eco` has not run on a
+  layout. On F12's base the ECO met hold at 60 ps and the 0.8 ns transition
+  within 0.71% of the instances, with no cell moved. Its drop was not
+  recorded.
 - `make signoff` from a clean checkout of the head has not run to the end
-  with both revisions and their views since `326efb9`, and release 1.0
-  waits on it.
+  with both revisions and their views, and release 1.0 waits on it. F15
+  reused F14's stages up to global route and F15a's detailed route, whose
+  inputs had not changed.
+- Rebuffer chains left by the routed repairs stay in the layout. In a
+  session opened on a routed database the tool's `remove_buffers` stops on
+  GRT-0703, so only the tree stage and global route remove them.
 - Mutant survivors: `jdm_sram_256x64.sv` line 19 (the table memory's read
   enable during writes) and `jdm_estimator.sv` line 475 (a load of operand
   copy (1,0) in the covariance pass, whose product is never taken in those
