@@ -588,9 +588,9 @@ data path is bounded with clock latency ignored. The head register samples
 the FIFO entry at every core edge, and the parser takes a word in the cycle
 after the edge at which the write pointer's second synchronizer stage first
 shows it. That edge can come one core period after the first stage caught the
-pointer, so the word's path and the head register's setup, plus the skew of
-the head register's clock behind the first stage's and of the word's
-``clk_chan`` register behind the pointer's, must fit in 7.142 ns less the
+pointer, so the word's path and the head register's setup, plus the lead of
+the head register's clock over the first stage's and of the pointer
+register's clock over the word's, must fit in 7.142 ns less the
 210 ps uncertainty. The words are bounded to 3.5 ns, half a core period. The
 read pointer can step every core cycle, so its bits are bounded to 3.5 ns as
 well, and those of the write pointer, which steps at most once per
