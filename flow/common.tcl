@@ -66,9 +66,36 @@ proc reread_constraints {} {
   }
 }
 
+# Sign-off scales the extracted capacitance by corner (settings.tcl), and the
+# estimates from placement and global route carry the same scale. On F15's
+# final database, over a sample of 2,646 signal nets, the extracted wire
+# capacitance at the slow corner was 1.16 times the unscaled estimate (median,
+# 1.04 before the scale). Each routed repair times the nets of the cells that
+# it adds or resizes on the estimate, so its gains were partly the estimate's:
+# F15's last pass read -0.09 ns on it and sign-off -0.57 ns on the same path.
+proc scale_estimated_rc {} {
+  global platform_dir corners typical_corner
+  set file [open $platform_dir/setRC.tcl]
+  set commands [split [read $file] \n]
+  close $file
+  foreach corner [sta::scenes] {
+    set views [expr {$corner eq "typical" ? $typical_corner : [dict get $corners $corner]}]
+    set scale [dict get $views capacitance]
+    foreach command $commands {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $command -> name options]} continue
+      set index [lsearch -exact $options -capacitance]
+      if {$index >= 0} {
+        lset options [expr {$index + 1}] [expr {[lindex $options [expr {$index + 1}]] * $scale}]
+      }
+      $name {*}$options -corner $corner
+    }
+  }
+}
+
 proc set_routing_rules {} {
   global platform_dir min_routing_layer max_routing_layer global_route_adjustment
   source $platform_dir/setRC.tcl
+  scale_estimated_rc
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 }
