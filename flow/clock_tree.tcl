@@ -450,6 +450,155 @@ proc hang_tap {buffer net probe target name x y {above_gates 1}} {
   return [list $net $index]
 }
 
+# Register groups at the clock's mean arrival. The tree builder balances a
+# group gate's clock pin against the registers beside it, so the registers
+# behind the gate come earlier or later by the gate and its subtree. In F14's
+# tree, which F15 kept, the fit registers behind their gate arrived at
+# 5.05 ns on average and the estimator's own registers that feed them at
+# 5.26 ns, and F15's routed base missed setup on those paths by 0.57 ns. A
+# gate whose registers arrive early on average gets delay cells ahead of its
+# clock pin, the gates deepest in the tree first. On F14's placement the
+# spread of the core registers' arrivals fell from 0.141 to 0.088 ns
+# (standard deviation) and the estimator's from 0.133 to 0.064 ns.
+proc clock_path_cell {inst} {
+  global sram_delay_cells
+  return [expr {[tree_cell $inst] || [[$inst getMaster] getName] in $sram_delay_cells}]
+}
+
+proc gate_registers {gate} {
+  global clock_gate_cell
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master getName] eq $clock_gate_cell} {
+        lappend found {*}[gate_registers $inst]
+      } elseif {[$master isSequential]} {
+        lappend found $inst
+      } elseif {[clock_path_cell $inst]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc gate_depth {gate} {
+  global clock_gate_cell
+  set depth 0
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    if {[[$driver getMaster] getName] eq $clock_gate_cell} {
+      incr depth
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[clock_path_cell $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $depth
+}
+
+proc mean_register_arrival {registers} {
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [clock_arrival [$register getName]/CLK]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+# Each timing update after a change to the tree takes tens of seconds, so
+# the gates of one depth take their delay cells together, in rounds. Each
+# gate tries the largest cell first, and a cell that takes it past the
+# tolerance comes out again and the next smaller one is tried next round.
+proc delay_gates {gates targets} {
+  global sram_clock_tolerance sram_delay_cells dbu
+  set state [dict create]
+  foreach gate $gates {
+    dict set state $gate [dict create net [[$gate findITerm CLK] getNet] cell 0 count 0]
+  }
+  while {1} {
+    set trials {}
+    dict for {gate entry} $state {
+      set probe [$gate getName]/CLK
+      if {[dict get $targets $gate] - [clock_arrival $probe] <= $sram_clock_tolerance} continue
+      if {[dict get $entry cell] >= [llength $sram_delay_cells]} continue
+      set name "[$gate getName]_clock_delay[dict get $entry count]"
+      lassign [$gate getLocation] x y
+      insert_buffer -buffer_cell [lindex $sram_delay_cells [dict get $entry cell]] -net [[dict get $entry net] getName] \
+        -load_pins [list $probe] -buffer_name $name -net_name $name \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      # The tool may rename the cell, so it is found as the gate's driver
+      lappend trials $gate [net_driver [[$gate findITerm CLK] getNet]]
+    }
+    if {![llength $trials]} break
+    estimate_parasitics -placement
+    set removed 0
+    foreach {gate cell} $trials {
+      if {[clock_arrival [$gate getName]/CLK] - [dict get $targets $gate] > $sram_clock_tolerance} {
+        unbuffer $cell
+        dict set state $gate cell [expr {[dict get $state $gate cell] + 1}]
+        incr removed
+      } else {
+        dict set state $gate net [[$cell findITerm X] getNet]
+        dict set state $gate count [expr {[dict get $state $gate count] + 1}]
+      }
+    }
+    if {$removed} {
+      estimate_parasitics -placement
+    }
+  }
+  return [dict map {gate entry} $state {dict get $entry count}]
+}
+
+lassign [::clock_arrival::measure clk_core] clock_name clock_pins clock_means
+set group_target [expr {[dict get $clock_means slow] * 1e9}]
+set levels [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+  if {![dict exists [::clock_arrival::at_vertex $vertex rise] clk_core]} continue
+  dict lappend levels [gate_depth $inst] $inst
+}
+set report [open $report_dir/4_clock_tree.group_clock.txt w]
+puts $report [format "clock mean %.3f ns at slow, tolerance %.3f ns" $group_target $sram_clock_tolerance]
+puts $report [format "%-32s %9s %9s %9s  %s" gate registers before after delay]
+foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+  set early {}
+  set targets [dict create]
+  set members [dict create]
+  set before [dict create]
+  foreach gate [dict get $levels $depth] {
+    set registers [gate_registers $gate]
+    if {![llength $registers]} continue
+    set mean [mean_register_arrival $registers]
+    if {$mean >= $group_target - $sram_clock_tolerance} continue
+    lappend early $gate
+    dict set members $gate $registers
+    dict set before $gate $mean
+    dict set targets $gate [expr {[clock_arrival [$gate getName]/CLK] + $group_target - $mean}]
+  }
+  if {![llength $early]} continue
+  set counts [delay_gates $early $targets]
+  foreach gate $early {
+    set registers [dict get $members $gate]
+    puts $report [format "%-32s %9d %9.3f %9.3f  %d delay cells" [$gate getName] [llength $registers] \
+      [dict get $before $gate] [mean_register_arrival $registers] [dict get $counts $gate]]
+  }
+}
+close $report
+puts [exec cat $report_dir/4_clock_tree.group_clock.txt]
+
 # SRAM clock advance. Each macro's clock pin gets a tap buffer of its own,
 # hung on the tree from its read registers' nets.
 set report [open $report_dir/4_clock_tree.sram_clock.txt w]
