@@ -228,7 +228,8 @@ Later findings
      - The words and the read pointer are bounded to 3.5 ns, and
        ``make check-crossings`` adds the clock skews at both ends to each
        path on the layout at both corners.
-     - ``check-crossings`` and its selftest, run F14
+     - ``check-crossings`` and its selftest, run F14; ``check-crossings``
+       and ``check-crossings-eco`` on both routed revisions, run F15
 
 The first review also checked, and found to hold, the throughput of about 780
 cycles per burst pair against 841, the ingest at 423 cycles, the memory read

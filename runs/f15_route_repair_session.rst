@@ -214,13 +214,145 @@ the four-state check on RTL and the final netlist, utilization (52.93%),
 the hold-buffer share, wells, ``check-crossings`` (the same figures as
 above) and ``check-floorplan``.
 
+The after-ECO revision
+----------------------
+
+F15's after-ECO lane began at ``1dfe260`` on F15's final database. The
+session ended during the ECO's second pass, and the next session ran the
+lane on from there at ``f1105ee``, whose changes since ``1dfe260`` are to
+documents and a comment alone: ``make signoff-lane-eco THREADS=14``, seven
+threads, from the first pass's saved database and extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO pass
+     - Before (ns)
+     - Cells
+     - Nets routed again
+   * - first (slews, loads and hold)
+     - -0.57 setup
+     - 954 added, 160 resized, none moved
+     - 4,448, 58 diodes
+   * - second (hold)
+     - -0.58 setup
+     - 21 added, 1 resized, none moved
+     - 2,274, 11 diodes
+   * - last (slews and loads)
+     - -0.60 setup
+     - 1 resized
+     - 2,233
+
+The ECO's passes repair hold, slews and loads only, so setup stays the
+base's.
+
+The lane's first sign-off run was stopped by the kernel for want of memory
+(its process held 15.6 GB) while a route-stage probe ran beside it. It
+had given SIGNOFF results up to ``frozen`` and failed ``clocks`` only
+because nothing failed under the pending row for the port-register skew.
+That row was removed, and ``make signoff-eco THREADS=7`` then ran the
+after-ECO sign-off in full:
+
+.. code-block:: none
+
+   OPEN  slack        38 of 39 items passed, 678 s
+   PASS  clocks       16 of 16 items passed, 979 s
+   PASS  ir           2 of 2 items passed, 2502 s
+   SIGNOFF OPEN fruitane_jdm_eco (not signed off): 28 passed; open: slack; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure, after-ECO
+     - F12 (old bounds)
+     - F15
+   * - Setup, func, slow
+     - -0.494 ns, 4 endpoints
+     - -0.596 ns, 45 endpoints, TNS -14.96 ns (``request_symbols_a[1]`` to ``fit``)
+   * - Hold, worst corner, 60 ps uncertainty
+     - +0.050 ns (fast)
+     - +0.028 ns (fast, ``est_taps[635]`` to the prewhitener's copy)
+   * - Port-register skew
+     - 0.550 ns
+     - 0.259 ns (``m_axis_tdata[12]``)
+   * - Worst slew, 0.8 ns limit
+     - within it
+     - 0.758 ns
+   * - Clock-pin slew, typical
+     - not in this record
+     - 63.1 ps
+   * - Static drop, worst rail
+     - not recorded
+     - 0.29% (3.49 mV, VSS)
+   * - Cell area
+     - 2.437 mm2
+     - 2.435 mm2
+
+The lane's own checks: ``check-eco-allowance`` passed (1,206 cells added
+or resized, 0.68% against 3%; no cell moved or removed; flops, SRAMs and
+the clock tree unchanged; hold buffers 1,829 cells, 1.23% of the cell
+area), and its selftest failed the resized copy as it must (4.69%). The
+after-ECO views were built and read back (view agreement, LEF and Liberty
+read-back, timing read-back within 5% or 20 ps).
+
+The crossings of the after-ECO revision
+---------------------------------------
+
+``make check-crossings-eco`` on ``eco/7_eco.odb`` and its extraction, at
+both corners, passed:
+
+.. code-block:: none
+
+   database build/flow/eco/7_eco.odb, corner slow, mode func
+   words: storage clock latest 1.460, pointer register clock earliest 1.243, first stage clock latest 5.109 ns
+   words, worst: u_ingest.head[44]$_DFF_P_/D: path and setup 1.621, head clock earliest 4.578, margin 4.563 ns
+   words: 51 head registers, worst margin 4.563 ns against 7.142 ns less 0.21 ns uncertainty
+   write pointer: longest path 0.830, sending clocks 1.243 to 1.379, first-stage clocks 4.538 to 5.109, spread 1.537 ns against 18.730 ns
+   read pointer: longest path 0.878, sending clocks 4.622 to 5.109, first-stage clocks 1.247 to 1.379, spread 1.497 ns against 6.932 ns
+   PASS: check-crossings slow
+   database build/flow/eco/7_eco.odb, corner fast, mode func
+   words, worst: u_ingest.head[38]$_DFF_P_/D: path and setup 0.553, head clock earliest 1.892, margin 5.994 ns
+   PASS: check-crossings fast
+
+The tool's lines for the longest storage-to-head path against the 3.5 ns
+bound, at each corner. The ECO's slew pass took the ``head_last``
+multiplexer's load, so the longest path now ends on ``head[49]``:
+
+.. code-block:: none
+
+   Startpoint: u_ingest.u_fifo.storage[6][49]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_chan)
+   Endpoint: u_ingest.head[49]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: path delay
+   slow:   1    0.100    0.636    0.651    1.468 ^ _362468_/X (sg13g2_mux2_1)
+                         0.637    0.028    1.496 ^ u_ingest.head[49]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                  3.500    3.500   max_delay
+                                 -0.512    2.988   library setup time
+                                           1.491   slack (MET)
+   fast:   1    0.079    0.211    0.218    0.539 ^ _362468_/X (sg13g2_mux2_1)
+                         0.215    0.022    0.562 ^ u_ingest.head[49]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                  3.500    3.500   max_delay
+                                 -0.170    3.330   library setup time
+                                           2.768   slack (MET)
+
+The base's longest path at the fast corner, from ``make check-crossings``:
+
+.. code-block:: none
+
+   Startpoint: u_ingest.u_fifo.storage[2][50]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_chan)
+   Endpoint: u_ingest.head_last$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+        1    0.108    0.285    0.259    0.614 ^ _512184_/X (sg13g2_mux2_1)
+                      0.292    0.036    0.650 ^ u_ingest.head_last$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                               3.500    3.500   max_delay
+                              -0.185    3.315   library setup time
+                                        2.665   slack (MET)
+
+So both revisions' words reach the head register with at least 4.15 ns to
+spare at the slow corner, skews counted, where the cycle in which the
+parser first takes them allows 6.93 ns.
+
 Not run
 -------
 
-F15's after-ECO lane was in the ECO's first pass (47 hold cells, 4,448
-nets touched, its incremental route clean, 56 diodes) when the session
-ended, and it was stopped. So no after-ECO revision has been built or
-signed off on a base with the present bounds, and ``check-crossings-eco``
-has not run on a layout. No probe tested which object of the router's
-design was stale in the crash, and no run has tested whether the repair in
-the routing session would pass with the chains kept.
+No probe tested which object of the router's design was stale in the
+crash, and no run has tested whether the repair in the routing session
+would pass with the chains kept.

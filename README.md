@@ -19,16 +19,26 @@ pins are the green mark on the west edge.
 
 ## Targets and results
 
-The base figures are from run F15, `make signoff` at 14 threads with
-version 1.6d of the sign-off command (see runs/f15_route_repair_session.rst).
-F15 continued F14, a clean checkout of `67e857a`, from its global-route
+The figures are from run F15, `make signoff` at 14 threads with version
+1.6d of the sign-off command (see runs/f15_route_repair_session.rst). F15
+continued F14, a clean checkout of `67e857a`, from its global-route
 database. No input of synthesis, placement, the tree or global route
-changed up to `1dfe260`, at which F15 routed and signed off the base. F15
-is the first layout with the present crossing bounds, which hold the FIFO
-words and the Gray read pointer to half a core period (see the
-specification's clocks section). Its base verdict is SIGNOFF OPEN: 27
-checks passed, and slack is open on the estimator's setup (-0.566 ns).
-Nothing is signed off.
+changed up to `1dfe260`, at which F15 routed and signed off the base. Its
+after-ECO lane ran on from the ECO's second pass in the next session, at
+`f1105ee`, whose changes since `1dfe260` are to documents and a comment.
+F15 is the first layout with the present crossing bounds, which hold the
+FIFO words and the Gray read pointer to half a core period (see the
+specification's clocks section). Both verdicts are SIGNOFF OPEN, on the
+estimator's setup alone: the base passed 27 checks (-0.566 ns) and the
+after-ECO revision 28 (-0.596 ns). Nothing is signed off.
+
+The flow at the head is not F15's. Three later changes, `a3b1383` (the
+estimates carry sign-off's per-corner capacitance scale), `084dc15` (register
+groups behind a clock gate brought to the clock's mean arrival at the tree
+stage) and `04aa763` (setup on the routed wires repaired in legalized
+rounds), have been run only as the probes P16a, F16 and F16b
+(runs/f16_estimates_and_legal_places.rst). No run of them has reached
+sign-off.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -58,17 +68,30 @@ Nothing is signed off.
 | Nothing of the block in the notch | empty | empty (final rows and shapes) | met | `make checks`, F15 |
 | Global-route overflow | none | none | met | F15 (F14's global route) |
 | Detailed-route violations | none | none | met | F15 |
-| `make signoff` from a clean checkout | runs to the end, status 0 | F15 ran from F14's clean checkout, continued from its global route after the route-stage crashes in its record (runs/f15_route_repair_session.rst). Its base lane passed every own check and built the base views with their LEF, Liberty and timing read-back; its after-ECO lane was stopped in the ECO's first pass when this session ended | open | F15 |
+| `make signoff` from a clean checkout | runs to the end, status 0 | F15 ran from F14's clean checkout, continued from its global route after the route-stage crashes in its record (runs/f15_route_repair_session.rst). Its base lane passed every own check and built the base views with their LEF, Liberty and timing read-back. Its after-ECO lane ran on from the ECO's second pass in a second session; there its first sign-off run was stopped by the kernel for want of memory, and `make signoff-eco` ran it again in full | open | F15 |
 
 After-ECO revision, against its own figures (60 ps hold uncertainty, 0.8 ns
-transition), from F12's after-ECO lane: the ECO's three passes of
-`251c294` on F12's routed base, built and signed off by F12's `make
-signoff`. Its verdict is SIGNOFF FAIL: 27 checks passed, electrical failed
-only on its pending row (since removed), clocks failed on the base's
-port-register skew, and slack is open on the base's setup paths. F12 was
-timed with the crossing bounds from before `67e857a`. F15's after-ECO lane
-was stopped in the ECO's first pass when the session ended, so no after-ECO revision has been signed off on a base with the
-present bounds, and `check-crossings-eco` has not run.
+transition), from F15's after-ECO lane: the ECO's three passes of
+`1dfe260` on F15's routed base. Its verdict is SIGNOFF OPEN: 28 checks
+passed, and slack is open on the base's setup paths, which the ECO does not
+repair. The rows of the table above that sign-off measures hold for it as
+well, with the figures below where they differ. The base's own checks
+(`make checks`) are not run on it; its lane runs the allowance, crossing
+and view checks below.
+
+| Target, after-ECO | Specification | Measured | Status | Run |
+|---|---|---|---|---|
+| Setup, func, slow corner, extracted | met | -0.596 ns on 45 endpoints (TNS -14.96 ns), the base's `request_symbols_a[1]` to `fit` paths | open | sign-off `slack`, F15 |
+| Hold, every mode and corner, 60 ps uncertainty | met | met, worst +0.028 ns at fast | met | sign-off `slack`, F15 |
+| Core-net transition | 0.8 ns | worst 0.758 ns | met | sign-off `electrical`, F15 |
+| Port-register skew | 0.5 ns | 0.259 ns (`m_axis_tdata[12]`) | met | sign-off `clocks`, F15 |
+| Clock-pin slew | 150 ps | 63.1 ps | met | sign-off `clocks`, F15 |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.29% (3.49 mV), worst rail (VSS) | met | sign-off `ir`, F15 |
+| ECO allowance | 3% of the cells added or resized, 1% moved or removed, flops, SRAMs and tree unchanged | 0.68% (1,206 cells), none moved or removed, all unchanged | met | `make check-eco-allowance`, F15 |
+| Hold buffers | under 8% of cell area | 1.23% (1,829 cells) | met | `make check-eco-allowance`, F15 |
+| Crossings, timing on the extracted layout | as the base | word margin 4.563 ns at slow, 5.994 ns at fast; read pointer spread 1.497 ns, write pointer 1.537 ns | met | `make check-crossings-eco`, F15 |
+| Routing, antennas, LVS, DRC, grid, equivalence, bench on the final netlist | clean, proved, all pass | clean, proved, all pass | met | sign-off, F15 |
+| Views | built and read back | view agreement, LEF, Liberty and timing read-back passed | met | `make views-eco`, F15 |
 
 The RTL is frozen at `57be9b2` (see the specification's frozen revision).
 The outline is fixed at R4's (bounding core 2,999.52 x 1,999.62 um) and no
@@ -90,34 +113,38 @@ keep 4.15 ns of margin at the slow corner with the present bounds. Every
 own check of its base lane passed (scan shift through all eight chains,
 four-state simulation, utilization, hold-buffer share, wells, crossings,
 `make check-floorplan`), and its base views were built and read back.
+F15's after-ECO revision meets hold at 60 ps, the 0.8 ns transition, the
+port-register skew and the drop, stays within its allowance, passes every other
+sign-off check but setup, and keeps 4.56 ns of margin on the crossings;
+its views were built and read back.
 The bench times every header-only packet against the 2,000-cycle bound
 (worst 1,734 cycles, `reset_chan`) and checks beat 0's codes in the
 interface's order.
 
 Open, each also in `signoff/pending` or the records of runs/ (`k1` to `k6`
-for each class of violation, `t1` and `f10` to `f15` for the latest
+for each class of violation, `t1` and `f10` to `f16` for the latest
 rounds, `e5_e6` and `t5_t6` for the ECO):
 
-- Slack, base. F15 misses setup by 0.566 ns on 44 endpoints, all from the
-  estimator's `request_symbols_a[1]` to its `fit` registers. The launching
-  register sits on the estimator's own gate and is clocked at 4.99 ns,
-  behind the side branch's latency-balancing delay buffers. The capturing
-  registers sit behind a register-group gate and are clocked at 4.39 ns.
-  Each routed pass timed the path near -0.09 ns on its estimate of its new
-  cells and the routed wires gave about -0.5 ns again, so the repairs
-  cannot close it. F13 and F14 showed the same skew. A tree-stage balance
-  that moves each unit's own registers with its group subtrees is the next
-  change.
-- After-ECO revision with the present bounds. F15's after-ECO lane was
-  stopped in the ECO's first pass, so the after-ECO figures below are still
-  F12's, under the old bounds, and `check-crossings-eco` has not run on a
-  layout. On F12's base the ECO met hold at 60 ps and the 0.8 ns transition
-  within 0.71% of the instances, with no cell moved. Its drop was not
-  recorded.
+- Slack, both revisions. F15 misses setup by 0.566 ns on 44 endpoints, all
+  from the estimator's `request_symbols_a[1]` to its `fit` registers, and
+  the after-ECO revision keeps the miss (-0.596 ns). The launching register
+  sits on the estimator's own gate and is clocked at 4.99 ns, behind the
+  side branch's latency-balancing delay buffers. The capturing registers
+  sit behind a register-group gate and are clocked at 4.39 ns. Each routed
+  pass timed the path near -0.09 ns and the routed wires gave about -0.5 ns
+  again. The probes of runs/f16_estimates_and_legal_places.rst found three
+  causes, each now changed in the flow and none yet run to sign-off: the
+  estimates lacked sign-off's 1.12 capacitance scale at the slow corner;
+  the tree builder balanced group gates' clock pins and not the registers
+  behind them; and the legalizer moved the repairs' new and resized cells by
+  12 um on average, up to 105 um, after the repair had timed them. A full
+  `make signoff` of the head is the next run.
 - `make signoff` from a clean checkout of the head has not run to the end
   with both revisions and their views, and release 1.0 waits on it. F15
   reused F14's stages up to global route and F15a's detailed route, whose
-  inputs had not changed.
+  inputs had not changed, and its after-ECO lane ran on in a second
+  session. The head's flow has changed since (see above), so F15 no longer
+  stands for it.
 - Rebuffer chains left by the routed repairs stay in the layout. In a
   session opened on a routed database the tool's `remove_buffers` stops on
   GRT-0703, so only the tree stage and global route remove them.
