@@ -603,54 +603,6 @@ proc legalize_changed_cells {records} {
   }
 }
 
-# The legalizer moves each new or resized cell off the cells that it
-# overlaps. In the estimator's dense rows that came to 12 um on average and
-# up to 105 um (F16's route repair: 688 cells, 8,427 um in all), and the tool
-# does not estimate a net again when its cells move. So setup repair went on
-# timing the cells where it had put them: F16's route repair read -0.16 ns in
-# its session and -1.03 ns on its routed wires. After each legalization every
-# net is estimated at the legal places, and the extraction is read again
-# without the nets of the cells that the session added, resized or moved.
-proc changed_cell_nets {records} {
-  set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set record [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    if {[dict exists $records $name] && [dict get $records $name] eq $record} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set nets [$net getName] 1
-    }
-  }
-  return [dict keys $nets]
-}
-
-proc time_legal_places {records spef} {
-  set nets [changed_cell_nets $records]
-  set list_file [file rootname $spef].[pid].nets
-  set kept [file rootname $spef].[pid].kept.spef
-  set handle [open $list_file w]
-  puts $handle [join $nets \n]
-  close $handle
-  puts [exec python3 flow/spef_without_nets.py $spef $list_file $kept]
-  estimate_parasitics -placement
-  read_corner_spef $kept
-  file delete $list_file $kept
-  return [llength $nets]
-}
-
-# Setup repair in rounds, each legalized and timed again at the legal places
-proc repair_setup_legalized {records spef rounds args} {
-  for {set round 1} {$round <= $rounds} {incr round} {
-    repair_timing -setup {*}$args
-    legalize_changed_cells $records
-    set nets [time_legal_places $records $spef]
-    puts [format "Setup repair round %d: %d nets of changed cells estimated at their legal places, worst slack %.3f ns" \
-      $round $nets [expr {[sta::worst_slack_cmd max] * 1e9}]]
-  }
-}
-
 # New wires for the nets that a repair touched, antenna diodes where they
 # need them, each round legalized by the given command, then fill
 proc route_touched_nets {records stage legalize} {

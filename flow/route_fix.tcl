@@ -24,7 +24,7 @@ set_dont_use $weak_buffers
 # operand registers, through a buf_4 on a 285 fF wire and a nand3_1 at the
 # end), where its own timing had read 0.00 ns.
 set route_fix_setup_margin 0.1
-repair_setup_legalized $routed $result_dir/5_route_second.spef $routed_setup_rounds -setup_margin $route_fix_setup_margin -repair_tns 100 \
+repair_timing -setup -setup_margin $route_fix_setup_margin -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down
 
 # Slews and loads after the sizing, which adds load. The SRAM outputs drive
@@ -42,8 +42,6 @@ unset_dont_use $weak_buffers
 # sign-off. Here only the new cells' own nets are estimated. Shift mode
 # comes last, because its case analysis stays.
 repair_timing -hold -hold_margin $hold_margin
-legalize_changed_cells $routed
-time_legal_places $routed $result_dir/5_route_second.spef
 report_stage 5_route_fix_changes
 read_constraints shift
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

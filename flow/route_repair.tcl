@@ -25,7 +25,7 @@ set routed [placement_records]
 # span (est_train_a[8]: 2,715 um for a span of 372 um).
 repair_routed $routed $route_repair_slew_margin
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
-repair_setup_legalized $routed $result_dir/5_route_detail.spef $routed_setup_rounds -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # Rebuffer chains stay after routing. In a session opened on a routed
 # database remove_buffers stops on GRT-0703 (no route segment at the pin
@@ -47,8 +47,6 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $route_hold_setup_ma
 # SRAM address pins that sign-off found short at fast. A pass on F6's final
 # database lifted u_white1 A_ADDR[5] from +0.022 to +0.269 ns.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $route_hold_setup_margin
-legalize_changed_cells $routed
-time_legal_places $routed $result_dir/5_route_detail.spef
 report_stage 5_route_repair_changes
 
 # Shift mode holds the test controls and has its own port budgets, so scan_out

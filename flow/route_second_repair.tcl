@@ -25,12 +25,10 @@ set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4
 set_dont_use $weak_buffers
 repair_routed $routed $route_repair_slew_margin
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
-repair_setup_legalized $routed $result_dir/5_route_repair.spef $routed_setup_rounds -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 unset_dont_use $weak_buffers
 
 repair_timing -hold -hold_margin $hold_margin
-legalize_changed_cells $routed
-time_legal_places $routed $result_dir/5_route_repair.spef
 report_stage 5_route_second_changes
 
 # Shift mode last, as in the route repair, because its case analysis stays

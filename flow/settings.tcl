@@ -178,9 +178,6 @@ set hold_margin 0.05
 set route_repair_slew_margin 15
 set route_repair_cap_margin 15
 set violator_list_length 5000
-# Setup repair on the routed wires runs in this many rounds, each legalized,
-# so that every round after the first times the cells at their legal places
-set routed_setup_rounds 2
 
 # The last routed pass takes nets within this share of their limits (percent).
 # In F10 two pins read 1.207 ns and an SRAM output 64.98 fF at sign-off after
