@@ -9,7 +9,7 @@ global-route parasitics at global route. Hold is the worst hold slack of the
 flow's report at that stage (both corners, ``scan_en`` free), before any hold
 repair up to placement. Sign-off's own figures are in ``signoff.csv`` and the
 records. In ``signoff.csv`` the rows of ``fruitane_jdm`` come from F15's
-base lane and those of ``fruitane_jdm_eco`` from F12's after-ECO lane. Both
+base lane and those of ``fruitane_jdm_eco`` from F15's after-ECO lane. Both
 are written by ``signoff run --record``.
 
 .. list-table::
@@ -629,7 +629,7 @@ are written by ``signoff run --record``.
      - ``f14_crossing_bounds.rst``
    * - F15
      - ``1dfe260``
-     - F14 continued from its global route at 14 threads: the route stage at ``57c46bb`` crashed again (signal 11, in the router's pin access update); the route repair in a session of its own (``fcdaad9``) and no chain removal after routing (``1dfe260``) then ran through the final database and the base lane; its after-ECO lane was stopped in the ECO's first pass
+     - F14 continued from its global route at 14 threads: the route stage at ``57c46bb`` crashed again (signal 11, in the router's pin access update); the route repair in a session of its own (``fcdaad9``) and no chain removal after routing (``1dfe260``) then ran through the final database and the base lane; its after-ECO lane, stopped in the ECO's second pass when the session ended, ran on in the next session from there at ``f1105ee`` (after-ECO setup -0.60 ns, hold +0.03 ns at 60 ps)
      - -0.57
      - -14.56
      - +0.04
@@ -637,6 +637,36 @@ are written by ``signoff run --record``.
      - 0
      - 2.42
      - ``f15_route_repair_session.rst``
+   * - P16a
+     - ``084dc15``
+     - tree stage up to the repair, on F14's placement, 3 threads: the group-gate balance and the estimates at sign-off's corner scale; 44 gates took 51 delay cells
+     - -1.37 (before repair, on the scaled estimate)
+     - -176.52
+     -
+     -
+     -
+     -
+     - ``f16_estimates_and_legal_places.rst``
+   * - F16
+     - ``a3b1383``
+     - F15's detailed route, the routed passes with the estimates at sign-off's corner scale, 8 threads; stopped in the second repair
+     - -1.03 (second repair, before)
+     - -20.69
+     -
+     - 0
+     -
+     -
+     - ``f16_estimates_and_legal_places.rst``
+   * - F16b
+     - ``04aa763``
+     - F15's detailed route, the routed passes with setup repaired in legalized rounds (reverted in ``f8a1187``), 8 threads; stopped in the second repair
+     - -1.18 (second repair, before)
+     - -32.50
+     -
+     - 0
+     -
+     -
+     - ``f16_estimates_and_legal_places.rst``
 
 Cell area is the placed standard-cell area after repair, macros excluded. The
 runs before ``efa39c3`` were made on the RTL as it stood during the unit

@@ -32,13 +32,13 @@ specification's clocks section). Both verdicts are SIGNOFF OPEN, on the
 estimator's setup alone: the base passed 27 checks (-0.566 ns) and the
 after-ECO revision 28 (-0.596 ns). Nothing is signed off.
 
-The flow at the head is not F15's. Three later changes, `a3b1383` (the
-estimates carry sign-off's per-corner capacitance scale), `084dc15` (register
-groups behind a clock gate brought to the clock's mean arrival at the tree
-stage) and `04aa763` (setup on the routed wires repaired in legalized
-rounds), have been run only as the probes P16a, F16 and F16b
+The flow at the head is not F15's. Two later changes, `a3b1383` (the
+estimates carry sign-off's per-corner capacitance scale) and `084dc15`
+(register groups behind a clock gate brought to the clock's mean arrival at
+the tree stage), have been run only as the probes P16a and F16
 (runs/f16_estimates_and_legal_places.rst). No run of them has reached
-sign-off.
+sign-off. A third, setup repaired in legalized rounds after routing, ran as
+probe F16b, gained nothing and was taken out again (`f8a1187`).
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -132,13 +132,15 @@ rounds, `e5_e6` and `t5_t6` for the ECO):
   side branch's latency-balancing delay buffers. The capturing registers
   sit behind a register-group gate and are clocked at 4.39 ns. Each routed
   pass timed the path near -0.09 ns and the routed wires gave about -0.5 ns
-  again. The probes of runs/f16_estimates_and_legal_places.rst found three
-  causes, each now changed in the flow and none yet run to sign-off: the
-  estimates lacked sign-off's 1.12 capacitance scale at the slow corner;
-  the tree builder balanced group gates' clock pins and not the registers
-  behind them; and the legalizer moved the repairs' new and resized cells by
-  12 um on average, up to 105 um, after the repair had timed them. A full
-  `make signoff` of the head is the next run.
+  again. The probes of runs/f16_estimates_and_legal_places.rst found two
+  causes, each now changed in the flow and not yet run to sign-off: the
+  estimates lacked sign-off's 1.12 capacitance scale at the slow corner,
+  and the tree builder balanced group gates' clock pins and not the
+  registers behind them (the fit registers arrived 0.20 ns before the
+  registers that feed them). The route repair's own loss is not explained:
+  in F16b it read -0.07 ns at its cells' legal places and its routed wires
+  -1.18 ns. The next probe times its database after each step. A full
+  `make signoff` of the head then follows.
 - `make signoff` from a clean checkout of the head has not run to the end
   with both revisions and their views, and release 1.0 waits on it. F15
   reused F14's stages up to global route and F15a's detailed route, whose
